@@ -55,7 +55,11 @@ legalize_changed_cells
 
 # TIMING WITH THE UPDATED KIT
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The same adjustments as the frozen block's global routing, so that rerouted nets keep off
+# the crowded M2 and M3 as the rest do.
+foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/eco_global_route.congestion
 estimate_parasitics -global_routing
 report_figures eco_replaced
