@@ -10,6 +10,8 @@ ECO_DIR := build/flow/fpa_eco
 TECH_DIR := build/tech
 LOG_DIR := $(FLOW_DIR)/logs
 THREADS := 8
+# Detailed routing of fpa runs alone and is most of a build's time, so it takes fourteen threads.
+ROUTE_THREADS := 14
 SIGNOFF ?= signoff
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -no_init -exit -python

@@ -1,14 +1,15 @@
 # Stages after placement. The scripts take the flow folder and thread count from make.
-export FLOW_DIR THREADS
+export FLOW_DIR THREADS ROUTE_THREADS
 MACRO_MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_32x46.sv
 ROUTE_COMMON := $(FLOW_COMMON) flow/after_place.tcl flow/fpa/clock.tcl $(SDC) $(TECH_DIR)/manifest.txt
 
 .PHONY: scan cts global-route route finish check-scan check-scan-selftest views
 
-# Run an openroad stage with its log, its run time and its peak memory.
+# Run an openroad stage with its log, its run time and its peak memory. A third argument sets
+# environment variables for the stage.
 define route_stage
 	@mkdir -p $(LOG_DIR)
-	@/usr/bin/time -o $(LOG_DIR)/$(2).time -f "$(2) %e s %M kB" $(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log; \
+	@/usr/bin/time -o $(LOG_DIR)/$(2).time -f "$(2) %e s %M kB" env $(3) $(OPENROAD) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log; \
 	exit $${PIPESTATUS[0]}
 endef
 
@@ -32,8 +33,8 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.inputs
 
 # ROUTING
 # Global routing stops the stage on any overflow, and on slack under the floor, before
-# detailed routing starts. Detailed routing is a stage of its own, so that it can be run again
-# from the globally routed database.
+# detailed routing starts. Detailed routing is two stages of its own: the router's full passes,
+# and its repair passes on their result, so that a stopped build restarts from the last one.
 global-route: $(FLOW_DIR)/5_global_route.odb
 
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/4_cts.odb FORCE
@@ -47,8 +48,14 @@ route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/5_global_route.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(ROUTE_COMMON))
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.inputs
-	$(call route_stage,flow/detail_route.tcl,detail_route)
+$(FLOW_DIR)/5_route_draft.odb: $(FLOW_DIR)/detail_route.inputs
+	$(call route_stage,flow/detail_route.tcl,detail_route,ROUTE_PART=full)
+
+$(FLOW_DIR)/route_repair.inputs: $(FLOW_DIR)/5_route_draft.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl $(ROUTE_COMMON))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route_repair.inputs
+	$(call route_stage,flow/detail_route.tcl,detail_route_repair,ROUTE_PART=repair)
 
 # FILL AND FINAL VIEWS
 finish: $(FLOW_DIR)/final.gds
