@@ -39,4 +39,40 @@ Global routing had used 49.5% of M2 and 41.2% of M3, and almost nothing of M5 to
      - 2,814
      - 13,321
 
-Neither had overflow. The wire grew by 3% (612,264 um against 595,204 um), and setup before repair was -322.6 ps against -250.5 ps. The M2 demand fell by 42%, which should shorten detailed routing. This was not carried through repair or detailed routing, so `flow/route.tcl` is unchanged until a run shows the slack after repair and the router's time.
+Neither had overflow. The wire grew by 3% (612,264 um against 595,204 um), and setup before repair was -322.6 ps against -250.5 ps. The M2 demand fell by 42%.
+
+Carried through repair
+----------------------
+
+The whole route stage then ran with these adjustments on the same clock-tree database, on eight threads (scripts of commit 3742a22 with the adjustments in `flow/route.tcl`; commit 7ca9b43 carries them). It took 40 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Setup WNS at SS
+     - Setup TNS
+     - Hold WNS SS / FF
+   * - unrepaired
+     - 66,874
+     - -322.6 ps
+     - -188.3 ns
+     - -52.4 / -54.8 ps
+   * - round 1
+     - 67,979
+     - -233.3 ps
+     - -115.5 ns
+     - -30.2 / -48.5 ps
+   * - round 2
+     - 68,245
+     - -1.6 ps
+     - -7.0 ps
+     - -12.8 / -26.5 ps
+   * - round 3 (hold only)
+     - 68,254
+     - -1.6 ps
+     - -7.0 ps
+     - +9.9 / +5.0 ps
+
+Round 1's repair reached +0.1 ps on its own estimates, and the rerouting of its changes gave back 233 ps; round 2, on the routes of round 1, closed that. At the end, 1,327 cells (1.94%) were SLVT, and utilization was 56.90% of the core less the keep-out (53.75% of the whole core), with no overflow. The checks before detailed routing passed.

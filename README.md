@@ -15,30 +15,30 @@ Closed:
 - placed setup timing at SS, with scan flops, clock gates, 5% OCV and 33 ps uncertainty,
 - the early sign-off of constraints and taps on the placed database, and of the ECO level's netlist,
 - the floorplan check (outline as fixed, utilization, keep-out, pin sides, macro orientation, scan flops, routing layers),
-- scan stitching into nine chains, clock trees with hold repaired at both corners, and global routing with no overflow.
+- scan stitching into nine chains, clock trees with hold repaired at both corners, and global routing with no overflow and with setup and hold met at both corners on its estimates (second release run: +0.2 ps setup at SS, +10.4 and +5.0 ps hold at SS and FF).
 
 Open:
 
-- detailed routing, fill, GDS and the hand-off views of `fpa`: the first release run of the frozen RTL was stopped in detailed routing, whose first pass took 85 minutes and left 24,679 violations, most of them on a crowded M2 and M3 (records "First release run of the frozen RTL" and "Global routing with the lower layers held back" in `runs/`),
-- setup at SS stood at -0.7 ps (TNS -1.2 ps) at global route, and routed timing is not measured,
+- detailed routing, fill, GDS and the hand-off views of `fpa`. Global routing now holds back M2 to M4, which cut the violations after the router's first pass from 24,679 to 18,526 and after its second to 2,811, but a detailed route on eight threads still took more than four hours and did not end within the session (records "Global routing with the lower layers held back" and "Detailed routing with the lower layers held back" in `runs/`). Detailed routing now has fourteen threads of its own. The second release run's globally routed database waits for it (record "Second release run of the frozen RTL"),
+- routed timing is not measured,
 - the whole `signoff` runs of both levels, IR drop, DRC and LVS,
 - the `fpa_eco` level: the kit update, the ECO netlist, the ECO stage and its own check exist and were tried (record "ECO trial on a globally routed database"), but the ECO has not run on a routed `fpa`, so the banned-instance count after it and the slack change from the capacitance update are not measured yet,
-- the placed size is 36% over the planned 50,000 instances even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`),
+- the size at global route is 37% over the planned 50,000 instances even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`),
 - a known miss in `signoff/pending`: the reference model disagrees with the testbench after the tick-phase measurement of one run.
 
 ## Targets and results
 
-The function figures and the placed figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f"). The figures after placement come from the release run of the frozen RTL (record "First release run of the frozen RTL"), whose layout stages ran the scripts of commit d51f33e.
+The function figures and the placed figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f"). The figures after placement come from the second release run of the frozen RTL, a clean checkout of commit 7ca9b43 built through global routing (record "Second release run of the frozen RTL").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | throughput | 1,000 verdicts per 1,000 cycles | 1,000 | bench `test=workload` |
 | verdict latency | at most 5 cycles | 4 cycles, every request | every bench run |
-| setup at SS | WNS 0 | +30.4 ps placed; -0.7 ps, TNS -1.2 ps at global route | CI 916276f; release run |
-| hold at SS and FF | WNS 0 | +16.1 ps and +5.0 ps at global route | release run |
-| placed instances | about 50,000 | 61,631 placed, 68,142 at global route (taps, fill and macros aside) | CI 916276f; release run |
+| setup at SS | WNS 0 | +30.4 ps placed; +0.2 ps, TNS 0 at global route; routed not measured | CI 916276f; release run 2 |
+| hold at SS and FF | WNS 0 | +10.4 ps and +5.0 ps at global route; routed not measured | release run 2 |
+| placed instances | about 50,000 | 61,631 placed, 68,445 at global route (taps, fill and macros aside) | CI 916276f; release run 2 |
 | starting utilization | 52% | 51.96% at floorplan, 52.68% placed (core less keep-out), 49.79% of the whole core | CI 916276f |
-| SLVT share | at most 35% | 1.17% (798 cells) at global route | release run |
+| SLVT share | at most 35% | 2.03% (1,392 cells) at global route | release run 2 |
 | port budgets, exceptions, taps | locked limits | PASS (early sign-off) | CI 916276f |
 | line and branch coverage | 90% | 99.3% and 98.3% | CI 916276f |
 | mutants caught | 85% and 70% | 27 of 30, 19 of 20 in control | CI 916276f |
@@ -58,7 +58,7 @@ It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`
 
 | Target | Result |
 |---|---|
-| `make synth`, `place`, `scan`, `cts`, `route`, `finish` | the stages of `fpa` into `build/flow/fpa/`, ending in `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds` |
+| `make synth`, `place`, `scan`, `cts`, `global-route`, `route`, `finish` | the stages of `fpa` into `build/flow/fpa/`, ending in `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds`; `route` saves the router's full passes (`5_route_draft.odb`) before its repair passes (`5_route.odb`) |
 | `make views` | GDS, netlist, SPEF, LEF abstract, a Liberty model for each corner and the SDC of `fpa` in `build/flow/fpa/views/` |
 | `make kit-update`, `check-kit-update` | the updated kit under `build/kit_update/`, and its own check with planted faults |
 | `make eco-netlist`, `eco-capacitance`, `eco`, `eco-finish`, `eco-views` | the ECO level into `build/flow/fpa_eco/`, and its views |
@@ -71,7 +71,7 @@ It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`
 | `make picture` | the layout picture above |
 | `make model` | the Murphi models and the reference model's self-test (needs the Debian package `rumur`; not run in CI) |
 
-A stage reruns only when the content of one of its inputs changes, and every result rebuilds from committed files. Thread counts are fixed at eight for the flow, so runs repeat exactly.
+A stage reruns only when the content of one of its inputs changes, and every result rebuilds from committed files. Thread counts are fixed, at eight for the flow and fourteen for detailed routing, which runs alone. Within a session the stages repeated byte for byte; across sessions the clock-tree stage once gave three cells another orientation from the same inputs (record "Second release run of the frozen RTL").
 
 Tools: `signoff`, the project's sign-off, is required. The flow also needs Yosys with `read_slang`, OpenROAD, KLayout (for the GDS), Verilator, Icarus Verilog, Python 3 with the KLayout module for the picture, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME` (default `/opt/orfs/flow`).
 
