@@ -15,8 +15,10 @@ file mkdir $flow_dir/reports
 #
 # full: the router's first two passes rip up and route every net, and they are most of its
 # time: 70 and 111 minutes on eight threads, with 18,526 and 2,811 violations after them (record
-# "Detailed routing with the lower layers held back"). The guides of global routing are kept in
-# the database.
+# "Detailed routing with the lower layers held back"). Its third pass reroutes every net too,
+# and took 75 minutes to reach 1,891, while the first pass that reroutes only around violations
+# took 26 minutes from there to 40; so this stage ends after two passes. The guides of global
+# routing are kept in the database.
 #
 # repair: started on a routed database, the router keeps its wires and reroutes only around the
 # violations, in the passes that follow the full ones.

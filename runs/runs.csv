@@ -32,3 +32,4 @@ ci-commit-07ccc71,2026-12-21,07ccc71,place,61631,8655.8,52.68,49.79,0.030,0.0,,,
 grt-layer-adjustment,2026-12-21,uncommitted tree (route.tcl of 7ca9b43),global_route (repaired),68254,9541.1,56.90,53.75,-0.0016,-0.0070,0.005,0,
 release-frozen-rtl-2,2026-12-21,7ca9b43,cts,66874,9394.6,56.20,53.09,-0.0173,-0.2219,-0.0436,,
 release-frozen-rtl-2,2026-12-21,7ca9b43,global_route,68445,9560.5,56.99,53.83,0.0002,0.0,0.005,0,
+drt-layer-adjustment,2026-12-21,uncommitted tree (route.tcl of 7ca9b43; detail_route.tcl of 3742a22),detail_route,68254,,,,,,,0,0
