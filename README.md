@@ -19,7 +19,7 @@ Closed:
 
 Open:
 
-- detailed routing, fill, GDS and the hand-off views of `fpa`. Global routing now holds back M2 to M4, which cut the violations after the router's first pass from 24,679 to 18,526 and after its second to 2,811, and a development route on eight threads ended with no violations after six passes, but took 4 h 50 min, too long to go on to fill, GDS and `signoff` in the same session (records "Global routing with the lower layers held back" and "Detailed routing with the lower layers held back" in `runs/`). Detailed routing now has fourteen threads of its own. The second release run's globally routed database waits for it (record "Second release run of the frozen RTL"),
+- detailed routing, fill, GDS and the hand-off views of `fpa`. Global routing now holds back M2 to M4, which cut the violations after the router's first pass from 24,679 to 18,526 and after its second to 2,811, and a development route on eight threads ended with no violations after seven passes, but took 4 h 50 min, too long to go on to fill, GDS and `signoff` in the same session (records "Global routing with the lower layers held back" and "Detailed routing with the lower layers held back" in `runs/`). Detailed routing now has fourteen threads of its own. The second release run's globally routed database waits for it (record "Second release run of the frozen RTL"),
 - routed timing is not measured,
 - the whole `signoff` runs of both levels, IR drop, DRC and LVS,
 - the `fpa_eco` level: the kit update, the ECO netlist, the ECO stage and its own check exist and were tried (record "ECO trial on a globally routed database"), but the ECO has not run on a routed `fpa`, so the banned-instance count after it and the slack change from the capacitance update are not measured yet,
