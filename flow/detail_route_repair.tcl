@@ -8,16 +8,18 @@ source flow/after_place.tcl
 source flow/fpa/clock.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
+source flow/drt_steps.tcl
 file mkdir $flow_dir/reports
 
 # The router's repair passes, on the full passes' routes after the timing repair
-# (flow/route_timing.tcl). Started on a routed database, the router keeps every wire: its first
-# three passes route only the nets that have none, which are the nets of the cells that the
-# timing repair added, resized or moved, and the later passes reroute around the violations.
+# (flow/route_timing.tcl). Started on a routed database, the router keeps every wire: one
+# incremental pass routes the nets that have none, which are the nets of the cells that the
+# timing repair added, resized or moved, and the repair passes then reroute around the
+# violations (flow/drt_steps.tcl).
 load_stage 5_route_timed
-detailed_route -output_drc $flow_dir/reports/5_route.drc -verbose 1
+set violations [route_repair_passes $flow_dir/reports/5_route.drc]
 save_stage 5_route
 set handle [open $flow_dir/reports/5_route.figures w]
-puts $handle "router_violations [drt::detailed_route_num_drvs]"
+puts $handle "router_violations $violations"
 close $handle
-puts "Route (repair): [drt::detailed_route_num_drvs] violations"
+puts "Route (repair): $violations violations"

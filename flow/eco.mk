@@ -2,7 +2,7 @@
 KIT_DIR := build/kit_update
 ECO_LOG_DIR := $(ECO_DIR)/logs
 ECO_HOME := $(KIT_DIR)/flow_home
-ECO_COMMON := $(FLOW_COMMON) flow/after_place.tcl flow/fpa/clock.tcl flow/fpa/eco.tcl flow/eco_common.tcl $(SDC) flow/routed_edit.tcl
+ECO_COMMON := $(FLOW_COMMON) flow/after_place.tcl flow/fpa/clock.tcl flow/fpa/eco.tcl flow/eco_common.tcl $(SDC) flow/routed_edit.tcl flow/drt_steps.tcl
 
 .PHONY: kit-update check-kit-update eco-netlist eco-capacitance eco eco-finish eco-views
 

@@ -6,6 +6,7 @@ source flow/fpa/clock.tcl
 source flow/fpa/eco.tcl
 source flow/eco_common.tcl
 source flow/routed_edit.tcl
+source flow/drt_steps.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
 
@@ -152,7 +153,9 @@ report_worst_paths eco_global_route 20
 
 # On a routed block the router can stop with DRT-1231 (a pin without access point) on nets that
 # were not touched. Every signal net is then routed again from its guides.
-if {[catch {detailed_route -output_drc $flow_dir/reports/5_route.drc -verbose 1} message]} {
+# One incremental pass routes the nets without wires, and the repair passes follow
+# (flow/drt_steps.tcl).
+if {[catch {route_repair_passes $flow_dir/reports/5_route.drc} message]} {
   puts "ECO route: $message"
   puts "ECO route: routing every signal net again"
   foreach net [$block getNets] {

@@ -60,10 +60,10 @@ $(FLOW_DIR)/route_timing.inputs: $(FLOW_DIR)/5_route_draft.odb FORCE
 $(FLOW_DIR)/5_route_timed.odb: $(FLOW_DIR)/route_timing.inputs
 	$(call route_stage,flow/route_timing.tcl,route_timing)
 
-# The repair passes. Restarted on a routed database, the router spends its first three passes on
-# the nets without wires, each about as long as a full pass, before it repairs violations.
+# The repair passes: one incremental pass for the nets without wires, then the router's repair
+# passes (flow/drt_steps.tcl).
 $(FLOW_DIR)/route_repair.inputs: $(FLOW_DIR)/5_route_timed.odb FORCE
-	$(call stamp,$< flow/detail_route_repair.tcl $(ROUTE_COMMON))
+	$(call stamp,$< flow/detail_route_repair.tcl flow/drt_steps.tcl $(ROUTE_COMMON))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route_repair.inputs
 	$(call route_stage,flow/detail_route_repair.tcl,detail_route_repair)
