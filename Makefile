@@ -13,6 +13,8 @@ THREADS := 8
 # Detailed routing of fpa runs alone and is most of a build's time, so it takes fourteen threads.
 ROUTE_THREADS := 14
 SIGNOFF ?= signoff
+# The whole sign-off runs of the two levels run side by side, beside the ECO's routing.
+SIGNOFF_JOBS := 6
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -no_init -exit -python
 EARLY_DIR ?= build/signoff_early
@@ -176,7 +178,7 @@ signoff-fpa:
 	$(call signoff_step,$(MAKE) check-scan check-scan-selftest,fpa_scan_shift)
 	$(call signoff_step,$(MAKE) check-final,fpa_layout_checks)
 	$(call signoff_step,$(MAKE) check-reset-x,fpa_reset_x)
-	$(call signoff_step,$(SIGNOFF) run signoff/fpa.toml $(RECORD),fpa_signoff)
+	$(call signoff_step,$(SIGNOFF) run signoff/fpa.toml -j $(SIGNOFF_JOBS) $(RECORD),fpa_signoff)
 
 signoff-eco:
 	$(call signoff_step,$(MAKE) check-kit-update,kit_update)
@@ -184,7 +186,7 @@ signoff-eco:
 	$(call signoff_step,$(MAKE) eco-views,fpa_eco_views)
 	$(call signoff_step,$(MAKE) check-eco check-eco-selftest,fpa_eco_check)
 	$(call signoff_step,$(MAKE) check-eco-final,fpa_eco_layout_checks)
-	$(call signoff_step,$(SIGNOFF) run signoff/fpa_eco.toml $(RECORD),fpa_eco_signoff)
+	$(call signoff_step,$(SIGNOFF) run signoff/fpa_eco.toml -j $(SIGNOFF_JOBS) $(RECORD),fpa_eco_signoff)
 
 # Floorplan, scan, SLVT share and size of the routed layouts
 check-final: $(FLOW_DIR)/final.gds
