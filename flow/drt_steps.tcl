@@ -2,8 +2,8 @@
 #
 # Restarted on a database that has wires, detailed_route keeps them and spends its first three
 # passes in incremental rip-up: each routes only the nets without wires, yet walks the whole die
-# and takes about as long as a full pass on fpa (45 to 60 minutes on 14 threads, record "Release
-# run 2"). Three such passes route the same nets three times. Here one incremental pass routes
+# at about the pace of a full pass on fpa (about six minutes a tenth, record "Second release run
+# of the frozen RTL"). Three such passes route the same nets three times. Here one incremental pass routes
 # them, and the router's own repair passes follow, from the fourth entry of its table onwards
 # (OpenROAD 26Q2, FlexDR strategy: entries 3 to 64 with their sizes, offsets, costs and rip-up
 # modes unchanged). The passes stop at the first one that leaves no violation, as the router's
