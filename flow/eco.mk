@@ -25,10 +25,11 @@ check-kit-update: $(KIT_DIR)/update.done
 	python3 scripts/check_kit_update.py
 	python3 scripts/check_kit_update.py --self-test
 
-# Run an openroad stage of the ECO with its log, its run time and its peak memory.
+# Run an openroad stage of the ECO with its log, its run time and its peak memory. The command
+# may start with variable settings, which env applies.
 define eco_stage
 	@mkdir -p $(ECO_LOG_DIR)
-	@/usr/bin/time -o $(ECO_LOG_DIR)/$(2).time -f "$(2) %e s %M kB" $(1) 2>&1 | tee $(ECO_LOG_DIR)/$(2).log; \
+	@/usr/bin/time -o $(ECO_LOG_DIR)/$(2).time -f "$(2) %e s %M kB" env $(1) 2>&1 | tee $(ECO_LOG_DIR)/$(2).log; \
 	exit $${PIPESTATUS[0]}
 endef
 
@@ -74,7 +75,7 @@ $(ECO_DIR)/finish.inputs: $(ECO_DIR)/5_route.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(ECO_COMMON))
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/finish.inputs
-	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) TECH_DIR=$(KIT_DIR)/tech $(OPENROAD) flow/finish.tcl,finish)
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) TECH_DIR=$(KIT_DIR)/tech FINISH_STAGE=5_route $(OPENROAD) flow/finish.tcl,finish)
 
 eco-views: $(ECO_DIR)/final.gds
 	$(call write_views,$(ECO_DIR),$(KIT_DIR)/tech,$(ECO_HOME),fpa_eco)

@@ -7,7 +7,11 @@ source flow/after_place.tcl
 source flow/fpa/clock.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
-load_stage 5_route
+# The routed stage to finish: 5_route_eco for fpa, 5_route for the ECO level.
+if {![info exists ::env(FINISH_STAGE)]} {
+  error "Finish: FINISH_STAGE is not set"
+}
+load_stage $::env(FINISH_STAGE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # FILL

@@ -44,7 +44,7 @@ $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_DIR)/5_global_route.odb: $(FLOW_DIR)/route.inputs
 	$(call route_stage,flow/route.tcl,route)
 
-route: $(FLOW_DIR)/5_route.odb
+route: $(FLOW_DIR)/5_route_eco.odb
 
 $(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/5_global_route.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(ROUTE_COMMON))
@@ -68,14 +68,23 @@ $(FLOW_DIR)/route_repair.inputs: $(FLOW_DIR)/5_route_timed.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route_repair.inputs
 	$(call route_stage,flow/detail_route_repair.tcl,detail_route_repair)
 
+# The last hold misses, mended on the routed database's extraction by cells' slower twins of the
+# same footprint, so that no wire changes (flow/route_eco.tcl).
+$(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl $(ROUTE_COMMON))
+
+$(FLOW_DIR)/5_route_eco.odb: $(FLOW_DIR)/route_eco.inputs
+	$(call route_stage,flow/extract.tcl,route_extract,EXTRACT_STAGE=5_route)
+	$(call route_stage,flow/route_eco.tcl,route_eco)
+
 # FILL AND FINAL VIEWS
 finish: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/finish.inputs: $(FLOW_DIR)/5_route.odb FORCE
+$(FLOW_DIR)/finish.inputs: $(FLOW_DIR)/5_route_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(ROUTE_COMMON))
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/finish.inputs
-	$(call route_stage,flow/finish.tcl,finish)
+	$(call route_stage,flow/finish.tcl,finish,FINISH_STAGE=5_route_eco)
 
 # SCAN SHIFT
 check-scan: $(FLOW_DIR)/final.gds

@@ -1,5 +1,5 @@
-Third release run, through global routing
-=========================================
+Third release run
+=================
 
 A clean clone of commit 0c06ccc, with the synthesis that keeps the RTL's register names and the floorplan's M8 and M9 straps at a 10.8 um pitch, was built by `make global-route` on eight threads, beside other work on the machine.
 
@@ -42,4 +42,48 @@ A clean clone of commit 0c06ccc, with the synthesis that keeps the RTL's registe
      - -16.3 ps (TNS -463.5 ps)
      - +10.5 / +5.0 ps
 
-Global routing ended with no overflow and 601,131 um of wire. The cells took 56.45% of the core less the keep-out (53.33% of the whole core), and 1.13% of them were SLVT. Setup at global route is 16.5 ps worse than in the second release run, within the -20 ps that the stage allows before detailed routing, and the timing stage after the router's full passes is to repair it on extracted parasitics. Detailed routing was not started in this session, since its two stages take about five hours.
+Global routing ended with no overflow and 601,131 um of wire. The cells took 56.45% of the core less the keep-out (53.33% of the whole core), and 1.13% of them were SLVT. Setup at global route is 16.5 ps worse than in the second release run, within the -20 ps that the stage allows before detailed routing, and the timing stage after the router's full passes is to repair it on extracted parasitics. Detailed routing was not started in the session that placed and routed it globally.
+
+Detailed routing
+----------------
+
+In the next session the clone was brought to commit 1123add, whose changes after 0c06ccc touch no input of the stages through global routing (their input stamps were unchanged and none of them ran again), and `make signoff RECORD=--record` went on from the globally routed database. The repair stage of 1123add runs the router in single steps (`flow/drt_steps.tcl`): one incremental pass for the nets without wires, then the router's own repair passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (fourteen threads for the router, eight otherwise)
+     - Result
+   * - full passes (`flow/detail_route.tcl`)
+     - 6,973 s, 28.2 GB peak
+     - 12,270 violations after pass 1, 2,652 after pass 2; 481,568 um of wire, 750,315 vias
+   * - extraction of the full passes
+     -
+     - setup -19.1 ps at SS (TNS -310.3 ps), hold -20.5 ps at SS and -13.2 ps at FF (TNS -75.8 and -132.2 ps)
+   * - timing stage (`flow/route_timing.tcl`), extraction included
+     - 484 s
+     - 139 cells changed: 6 slew buffers, 2 Vt swaps (and one pin swap) for setup, 129 hold delay cells and 2 clock buffers for far sinks; 259 nets lost their wires. Estimated after it: setup +14.0 ps at SS, hold +12.2 ps at SS and +5.0 ps at FF; 67,482 cells, 56.50% of the core less the keep-out, 762 SLVT (1.13%)
+
+   * - repair stage (`flow/detail_route_repair.tcl`)
+     - 7,730 s, 28.9 GB peak
+     - pin access 4.3 min; the incremental pass 50.6 min, 4,015 violations after it; repair passes 48.9 min (300 left), 10.0 min (13 left) and 13.4 min (none left); 481,481 um of wire, 752,026 vias
+
+The router's repair ended with no violation, three repair passes after its incremental pass. The stock restart would have run two more incremental passes of about 50 minutes each before its first repair pass.
+
+The worst hold miss of the extracted full passes was an input port, `net_ack_slot[0]`, into `u_persist.ack_slot[0]_reg` at FF: the port's budget follows the tree's latency (173.3 ps), and the capture flop's extracted latency was 203.1 ps.
+
+Fill, extraction and GDS
+------------------------
+
+`flow/finish.tcl` took 311 s. On the extracted routed block, setup was +10.0 ps at SS (+296.5 ps at FF) and hold +12.3 ps at SS, but hold missed by 2.8 ps at FF (TNS -6.8 ps) on three scan inputs: `age_esc_class[1]_reg/SI` and `age_esc_class[0]_reg/SI`, each behind a delay cell that the timing stage had added with 5 ps of margin, and a third endpoint behind a mending cell. Their capture clock arrives 67 ps after the launch clock. The timing stage's estimate had read +5.0 ps at FF.
+
+Hold mended without wires
+-------------------------
+
+A scripted stage on the routed database (`flow/route_eco.tcl`, after commit 1123add) mends such misses by swapping a cell on each failing path for its slower twin of the same outline and pins (LVT to RVT), where setup through it keeps 30 ps at SS, so that no wire changes. It was run on a copy of this run's `5_route.odb` and its extraction, on four threads: it swapped three delay cells (`hold11966` and `hold11937`, HB4xp67, and `hold_mend_6214687`, HB1xp67) in its first round, and found none to swap in its second. Hold at FF went from -2.8 ps to +1.5 ps, with every other figure unchanged (setup +10.0 ps at SS, hold +12.3 ps at SS). The release build has not run it yet: its fill, GDS, views and `signoff` runs are of the layout before it.
+
+ECO level
+---------
+
+The ECO stage did not start in `make signoff`: the ECO's make macro handed `FLOW_HOME=...` to `/usr/bin/time` as a command (`cannot run FLOW_HOME=build/kit_update/flow_home`). The capacitance stage before it had run: on the frozen layout, the updated rules took setup at SS from +10.0 to -17.9 ps and hold at FF from -2.8 to -4.1 ps. With the macro mended (it now runs the command through `env`), the ECO steps were started again by `make signoff-eco RECORD=--record`, beside the whole `signoff` run of `fpa`.

@@ -1,0 +1,116 @@
+source flow/fpa/setup.tcl
+if {[info exists ::env(FLOW_DIR)]} {set flow_dir $::env(FLOW_DIR)}
+if {[info exists ::env(THREADS)]} {set thread_count $::env(THREADS)}
+source flow/common.tcl
+source flow/after_place.tcl
+source flow/fpa/clock.tcl
+set_thread_count $thread_count
+set ::clock_tree_built 1
+file mkdir $flow_dir/reports
+
+# The last hold misses of the routed block, mended without a wire.
+#
+# In the third release run, the routed block's extraction missed hold at FF by 2.8 ps (TNS
+# -6.8 ps) on scan inputs whose delay cells the timing stage had placed with 5 ps of margin, and
+# met everything else. A new cell would need the router again, whose restart costs a pass of
+# about 50 minutes. Here a cell on each failing path gets its slower twin of the same footprint:
+# an LVT cell becomes RVT, an SLVT one LVT. The twins have the same outline and pins, so every
+# wire stays as routed and the extraction stays valid. A cell is swapped only while every setup
+# path through it keeps the floor below at SS. Make runs flow/extract.tcl on 5_route first.
+set routed_hold_margin 2                  ;# ps, at SS and FF
+set routed_hold_setup_floor 30            ;# ps of setup at SS through a swapped cell
+set routed_hold_rounds 4
+
+load_stage 5_route
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_route.spef
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The slower twin of a master, or "" where it has none.
+proc slower_twin {name} {
+  if {[regexp {^(\w+)_ASAP7_75t_L$} $name -> cell]} {
+    return ${cell}_ASAP7_75t_R
+  }
+  if {[regexp {^(\w+)_ASAP7_75t_SL$} $name -> cell]} {
+    return ${cell}_ASAP7_75t_L
+  }
+  return ""
+}
+
+# A master's outline and pin shapes, to compare twins.
+proc master_shape {master} {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shape [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shape
+}
+
+# The output pins of each failing path, from the endpoint back towards the launching register,
+# by name: a swap rebuilds the timing graph, so no path object outlives it.
+proc hold_miss_outputs {margin} {
+  set paths {}
+  foreach scene {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set outputs {}
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          set outputs [linsert $outputs 0 [get_full_name $pin]]
+        }
+      }
+      lappend paths $outputs
+    }
+  }
+  return $paths
+}
+
+set swaps {}
+for {set round 1} {$round <= $routed_hold_rounds} {incr round} {
+  set paths [hold_miss_outputs $routed_hold_margin]
+  puts "Routed hold, round $round: [llength $paths] endpoints under $routed_hold_margin ps"
+  set swapped 0
+  foreach outputs $paths {
+    # The first combinational cell back from the endpoint with a slower twin and setup to spare
+    # takes it.
+    foreach pin_name $outputs {
+      set pin [get_pins $pin_name]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
+      set master [$inst getMaster]
+      if {[$master isSequential]} continue
+      set twin_name [slower_twin [$master getName]]
+      if {$twin_name eq ""} continue
+      set setup [lindex [find_timing_paths -through $pin -path_delay max -scenes slow] 0]
+      if {$setup ne "" && [get_property $setup slack] < $routed_hold_setup_floor} continue
+      set twin [$db findMaster $twin_name]
+      if {$twin eq "NULL" || [master_shape $twin] ne [master_shape $master]} {
+        error "Routed hold: $twin_name is not a twin of [$master getName] in outline and pins"
+      }
+      $inst swapMaster $twin
+      dict set swaps [$inst getName] [list [$master getName] $twin_name]
+      incr swapped
+      break
+    }
+  }
+  puts "Routed hold, round $round: $swapped cells swapped to their slower twins"
+  if {$swapped == 0} break
+}
+
+set handle [open $flow_dir/reports/5_route_eco.changes w]
+dict for {name change} $swaps {
+  puts $handle "$name [lindex $change 0] [lindex $change 1]"
+}
+close $handle
+puts "Routed hold: [dict size $swaps] cells swapped in all"
+save_stage 5_route_eco
+report_figures 5_route_eco
+report_corner_figures 5_route_eco
