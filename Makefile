@@ -159,7 +159,7 @@ SIGNOFF_SUMMARY := $(SIGNOFF_STEPS)/summary.txt
 RECORD ?=
 
 define signoff_step
-	@start=$$(date +%s); $(1) > $(SIGNOFF_STEPS)/$(2).log 2>&1; status=$$?; \
+	@mkdir -p $(SIGNOFF_STEPS); start=$$(date +%s); $(1) > $(SIGNOFF_STEPS)/$(2).log 2>&1; status=$$?; \
 	verdict=$$(grep -o "SIGNOFF [A-Z]*" $(SIGNOFF_STEPS)/$(2).log | tail -1); \
 	echo "$(2) $$status $$(( $$(date +%s) - start )) s $$verdict" | tee -a $(SIGNOFF_SUMMARY)
 endef

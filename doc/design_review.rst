@@ -38,7 +38,7 @@ The plan was reviewed against the requirements alone, by readings that each work
    * - `reg_addr` with a 4.5 ns input delay cannot meet a 1.111 ns crossing bound, and a write raised during `reg_rst_n` is still performed.
      - serious
      - Every `reg_` input is registered in `reg_clk` flops cleared by the synchronized `reg_rst_n`, and `reg_ack` and `reg_rdata` come from `reg_clk` flops.
-     - sign-off crossings (passed on the development layout, record "First whole sign-off run on a routed layout"), sign-off timing, bench `test=reg_reset`
+     - sign-off crossings (passed on the development layout, record "First whole sign-off run on a routed layout", and in the whole run of record "Third release run"), sign-off timing, bench `test=reg_reset`
    * - The head-age recompute after an SRAM read needs about 1,110 ps against 1,078 ps.
      - serious
      - Two stages, with a first request of the same core merged in.

@@ -49,7 +49,7 @@ The die is 177.822 x 133.380 um and the core 173.502 x 129.060 um, 2.16 um insid
    * - west
      - `reg_`, `scan_`, `clk`, `reg_clk`, `rst_n`, `reg_rst_n`
 
-Signals use M1 to M7. `VDD` and `VSS` are the M8 and M9 straps, 1.6 um wide at a 21.6 um pitch, and the top connects to them from above. The monitor keep-out (20% of the core width by 25% of its height, centred 35% from the west edge and 40% up from the south edge) has no cells and no M1 to M3 shapes, so the monitor can be placed there.
+Signals use M1 to M7. `VDD` and `VSS` are the M8 and M9 straps, 1.6 um wide at a 10.8 um pitch (each net every 10.8 um, the first 3.0 um from the core's edge), and the top connects to them from above. Static IR drop inside the block, with ideal supplies on the M9 straps, was 1.96% on VDD and 2.40% on VSS in the third release run (record "Third release run"); the top's own drop comes on top of that. The monitor keep-out (20% of the core width by 25% of its height, centred 35% from the west edge and 40% up from the south edge) has no cells and no M1 to M3 shapes, so the monitor can be placed there.
 
 Clocks and modes
 ----------------
@@ -59,9 +59,11 @@ Clocks and modes
 Timing at the ports
 -------------------
 
-Every `dir_` input is registered at the edge and every `dir_` output comes from a flop, with budgets of 390 ps outside the block for the directory pipeline, 500 ps for the drain interface, 610 ps for the network link and 45% of the period for the register port. The budgets count from the mean clock arrival at the registers, so the top must balance its clock to the block's insertion delay, which the timing models carry. Resets have no input delay and are bounded by `set_max_delay` of 1.111 ns inside the block.
+Every `dir_` input is registered at the edge and every `dir_` output comes from a flop, with budgets of 390 ps outside the block for the directory pipeline, 500 ps for the drain interface, 610 ps for the network link and 45% of the period for the register port. The budgets count from the mean clock arrival at the registers, so the top must balance its clock to the block's insertion delay, which the timing models carry. Resets have no input delay and are bounded by `set_max_delay` of 1.111 ns inside the block. The block's insertion delay on `core_clk` was 345 ps at SS, 250 ps at TT and 197 ps at FF in the third release run, with 28 ps of skew among the port registers at SS.
+
+Inside the block, hold at FF has 1.5 ps to spare on the fourth release build (`signoff`'s slack check), and setup at SS 10.0 ps. A top that times the block flat, with its own parasitics around it, should check hold inside the block again rather than rely on the models.
 
 Kit-update ECO
 --------------
 
-The frozen synthesized netlist holds 1,514 instances of the cells that the kit update bans (AOI211x1, AOI221x1, AOI22x1 and OAI22x1, in LVT and RVT). The netlist before the synthesis change of commit d795e07 held 1,559, and its globally routed database of the second release run held the same 1,559, so the stages after synthesis add none. The ECO replaces each by its AND-OR or OR-AND twin and an inverter, so it leaves no banned instance, and it changes at most 3% of the other instances. `make check-eco` reports the banned-instance count before and after, the changed share, and the worst-slack change that the capacitance update alone causes on the frozen layout. These figures come from the ECO on the routed `fpa`, which has not been run yet. On the development layout (record "First whole sign-off run on a routed layout"), the capacitance update alone took setup at SS from -17.5 ps to -47.9 ps (30.4 ps worse) and hold at FF from -0.9 ps to -1.6 ps, so the ECO's repair has about 30 ps of setup to recover on top of the replacements. On a copy of a globally routed database, the ECO changed 1.46% of the cells beyond the replacements and ended at +2.7 ps setup at SS.
+The frozen synthesized netlist holds 1,514 instances of the cells that the kit update bans (AOI211x1, AOI221x1, AOI22x1 and OAI22x1, in LVT and RVT). The netlist before the synthesis change of commit d795e07 held 1,559, and its globally routed database of the second release run held the same 1,559, so the stages after synthesis add none. The ECO replaces each by its AND-OR or OR-AND twin and an inverter, so it leaves no banned instance, and it changes at most 3% of the other instances. `make check-eco` reports the banned-instance count before and after, the changed share, and the worst-slack change that the capacitance update alone causes on the frozen layout. In the third release run (record "Third release run"), the capacitance update alone took setup at SS from +10.0 ps to -17.9 ps (27.9 ps worse) and hold at FF from -2.8 ps to -4.1 ps on the routed `fpa`, and the ECO stage replaced all 1,514 banned instances with 0.47% of the other cells changed, to an estimate of +15.1 ps setup at SS and +5.0 ps hold at FF before its detailed route. Its routed, signed-off figures are still to come, and it has to run again on the layout of the fourth release build. On the development layout (record "First whole sign-off run on a routed layout"), the capacitance update alone took setup at SS from -17.5 ps to -47.9 ps (30.4 ps worse) and hold at FF from -0.9 ps to -1.6 ps, so the ECO's repair has about 30 ps of setup to recover on top of the replacements. On a copy of a globally routed database, the ECO changed 1.46% of the cells beyond the replacements and ended at +2.7 ps setup at SS.

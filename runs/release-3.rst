@@ -87,3 +87,39 @@ ECO level
 ---------
 
 The ECO stage did not start in `make signoff`: the ECO's make macro handed `FLOW_HOME=...` to `/usr/bin/time` as a command (`cannot run FLOW_HOME=build/kit_update/flow_home`). The capacitance stage before it had run: on the frozen layout, the updated rules took setup at SS from +10.0 to -17.9 ps and hold at FF from -2.8 to -4.1 ps. With the macro mended (it now runs the command through `env`), the ECO steps were started again by `make signoff-eco RECORD=--record`, beside the whole `signoff` run of `fpa`.
+
+Whole sign-off of fpa
+---------------------
+
+The views took 253 s, the scan shift simulation 329 s (passed, and failed on its broken chain), the floorplan check of the routed block 84 s, and `signoff run signoff/fpa.toml -j 6 --record` 2,171 s. The verdict was SIGNOFF FAIL with 22 checks passed. Hold at FF was the one real miss; the other failures were pending rows whose checks now pass, which `signoff` fails as stale:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +10.0 ps at SS (func), hold +12.3 ps at SS and +7.0 ps at TT, hold -2.8 ps at FF in func and shift (3 of 20,439 endpoints, 6.8 ps in all); shift setup +248.8 ps at SS
+   * - electrical
+     - passed: worst slew 287 ps (limit 320), worst load 16.5 fF (limit 23.04)
+   * - clocks
+     - passed: clock slew 51.6 ps at TT (limit 60), port-register skew 28.3 ps at SS (limit 55.6), core clock latency 345 ps at SS
+   * - ir
+     - passed: 1.96% on VDD and 2.40% on VSS (limit 2.5%), both at the regfile macro `u_persist.u_queue.u_macro`
+   * - rtl, equiv, structure, crossings
+     - passed (rtl and equiv with scan_en at 0)
+   * - lvs, drc, routing, grid
+     - passed: no short, no open of 67,691 nets; DRC on 51 of the die's 252 windows with no violation (39,191 markers of 15 rules that stock blocks break too, not judged); router violations 0
+   * - power
+     - passed: 91.6 mW at TT on test=workload, of which 79.7 mW in the regfile macros as their Liberty states
+   * - bench, coverage, mutants, gatesim
+     - passed: lines 99.3%, branches 98.3%; mutants 27 of 30 and 19 of 20 in control; gate-level simulation from four seeds
+   * - record
+     - 14 figures written to `runs/signoff.csv`
+
+`fpa_layout_checks` (our floorplan check on the routed block) failed only its instance count: 67,482 placed instances, 35% over the planned 50,000, a known item. `lock` was not applicable in the clone, which has no copy of the locked limits beside it.
+
+Fourth release build: the routed-hold stage
+-------------------------------------------
+
+A clean clone of commit 5053ce4 (release4) took the third run's databases up to `5_route.odb` with their input stamps (none of those stages ran again), and `make finish` ran the routed-hold stage and fill: extraction 2.5 min, `flow/route_eco.tcl` swapped the same three delay cells to RVT, and the extracted final block read setup +10.0 ps at SS and hold +12.3 ps at SS and +1.5 ps at FF. `signoff run signoff/fpa.toml --only slack` on it passed: setup +10.0 ps, hold +1.5 ps.

@@ -40,3 +40,7 @@ synth-register-names,2026-12-21,uncommitted tree (synth.tcl of d795e07),place,61
 release-3,2026-12-21,0c06ccc,place,61386,8636.1,52.58,49.70,0.0329,0.0,,,
 release-3,2026-12-21,0c06ccc,cts,66125,9319.7,55.84,52.76,0.0013,0.0,0.0030,,
 release-3,2026-12-21,0c06ccc,global_route,67345,9447.1,56.45,53.33,-0.0163,-0.4635,0.0050,0,
+release-3,2026-12-21,1123add,route_draft (extracted full passes),67345,9447.1,56.45,53.33,-0.0191,-0.3103,-0.0205,,2652
+release-3,2026-12-21,1123add,route_timing (estimate),67482,9458.3,56.50,53.38,0.0140,0.0,0.0050,,
+release-3,2026-12-21,1123add,final (extracted),67482,9458.3,56.50,53.38,0.0100,0.0,-0.0028,,0
+release-4,2026-12-21,5053ce4,final (extracted; routed-hold stage),67482,9458.3,56.50,53.38,0.0100,0.0,0.0015,,0

@@ -8,47 +8,47 @@
 
 The RTL was frozen at commit a4afbcb, and the outline with it: die 177.822 x 133.380 um (23,718 um2), core 173.502 x 129.060 um (22,392 um2), 4:3, sized at 52% of the core less the keep-out. From now on an RTL change needs a reason from a report, a review or a failing test. Synthesis changed after the freeze (commit d795e07), with the RTL as it was, so that the flops of `u_persist.slot_state` keep the RTL's names, and the floorplan now sets the frozen outline instead of deriving it. Nothing is signed off yet: only a whole `signoff` run that ends SIGNOFF PASS counts as sign-off.
 
-The first whole `signoff` run on a routed layout was made on a development route of the previous synthesis (record "First whole sign-off run on a routed layout"). It failed structure and crossings (configuration, now fixed), electrical (7 slew pins), slack (setup -18.0 ps at SS, hold -1.0 ps at FF), clocks (6 clock pins over 60 ps at TT), ir (3.45% and 4.29%) and rtl (register names). Each has a fix in the flow, and each is in `signoff/pending` until a release layout shows it.
+The release layout is routed. In the third release run (record "Third release run"), the whole `signoff run signoff/fpa.toml` passed 22 checks, LVS, DRC, equivalence, `rtl`, IR, clocks and electrical among them, and missed only hold at FF, by 2.8 ps on three scan inputs. A stage on the routed database now mends such misses without touching a wire (`flow/route_eco.tcl`), and on the fourth release build, which is the third run's routed database taken through that stage, `signoff`'s slack check passed: setup +10.0 ps at SS, hold +1.5 ps at FF. A whole run on that build had not ended at this commit.
 
 Closed:
 
 - every testbench run passes, with coverage and mutants above their bars,
 - the message and pipeline models pass, and each of 15 broken variants fails,
-- placed setup timing at SS, with scan flops, clock gates, 5% OCV and 33 ps uncertainty,
 - the early sign-off of constraints and taps on the placed database, and of the ECO level's netlist,
-- the floorplan check (outline as fixed, utilization, keep-out, pin sides, macro orientation, scan flops, routing layers),
-- scan stitching into nine chains, clock trees with hold repaired at both corners, and global routing with no overflow,
-- on the development layout: LVS, DRC (51 of the die's 252 windows, no violation), equivalence with the synthesized netlist, routing, grid, power, gate-level simulation, crossings and structure (after the configuration fix), and
-- `rtl` and `equiv` against the new synthesis, on a placed database of it (record "Synthesis with the RTL's register names").
+- the floorplan check (outline as fixed, utilization, keep-out, pin sides, macro orientation, scan flops, routing layers, SLVT share), on the placed and on the routed block, but for the instance count,
+- scan stitching into nine chains and the scan shift simulation through each of them on the routed netlist (which fails on a broken chain), clock trees with hold repaired at both corners, global routing with no overflow, and detailed routing with no violation,
+- in the third release run's whole `signoff`: size, placement, structure, design, grid, equiv, crossings, LVS, bench, parasitics, electrical, corners, macros, power (91.6 mW at TT), coverage, constraints, exceptions, clocks, SDC, IR drop (1.96% on VDD, 2.40% on VSS), routing, gate-level simulation, DRC (51 of the die's 252 windows, no violation), `rtl` and mutants, and
+- setup and hold at every corner in both modes on the fourth release build (`signoff` slack check alone).
 
 Open:
 
-- the release layout. A third release run, a clean checkout of commit 0c06ccc (new synthesis, and M8 and M9 straps at a 10.8 um pitch), is globally routed with no overflow, at -16.3 ps setup at SS and +10.5 and +5.0 ps hold at SS and FF, with 67,345 cells (record "Third release run, through global routing"). Detailed routing, the timing stage, fill, GDS, views and both whole `signoff` runs are still to come. Detailed routing is the longest step: the router's two full passes took 1 h 58 min on fourteen threads in the second release run (2,584 violations after them), and when restarted on a routed database its first three passes, which only route nets without wires, each cost about as much as a full pass on `fpa`,
-- the timing stage between the router's full and repair passes (`flow/route_timing.tcl`) has run on two routed databases, but no routed result after it has been measured yet,
-- IR drop with the denser top grid was 1.96% on VDD and 2.40% on VSS on the development layout (against 2.5%), so the VSS margin is thin,
-- the `fpa_eco` level. The kit update, the ECO netlist, the ECO stage and its own check exist. On the development layout the capacitance update alone cost 30.4 ps of setup at SS, and the ECO stage, run up to its detailed route, replaced 1,559 banned instances and repaired setup from -67.8 ps to +16.0 ps on the updated rules' extraction with 0.39% of the cells changed (record "First whole sign-off run on a routed layout"). Its detailed route, fill, views and `signoff run signoff/fpa_eco.toml` have not run,
-- the size at global route is 37% over the planned 50,000 instances even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`),
+- a whole `signoff` run of the fourth release build, which is to show SIGNOFF PASS for `fpa`, and its views,
+- the `fpa_eco` level. In the third release run the ECO stage did not start in `make signoff`, because of a fault in its make macro (now mended); started again, it replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its estimate after repair read setup +15.1 ps at SS and hold +5.0 ps at FF. The capacitance update alone took setup at SS from +10.0 to -17.9 ps on that layout. Its detailed route, fill, views, own check and `signoff run signoff/fpa_eco.toml` had not ended at this commit, and the ECO must run again on the fourth build's layout,
+- the IR margin on VSS is thin (2.40% against 2.5%),
+- the size: 67,482 placed instances in the routed block, 35% over the planned 50,000 even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`),
 - a known miss in `signoff/pending`: the reference model disagrees with the testbench after the tick-phase measurement of one run.
 
 ## Targets and results
 
-The function figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f"). The placed and globally routed figures come from the third release run, a clean checkout of commit 0c06ccc built through global routing (record "Third release run, through global routing"), and the routed figures from the development layout of record "First whole sign-off run on a routed layout", which is of the previous synthesis and not a release result.
+The function figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f") and from the third release run's whole `signoff`. The layout figures come from the third release run, a clean checkout of commit 0c06ccc placed and routed globally, then brought to commit 1123add for detailed routing, fill and `signoff run signoff/fpa.toml -j 6 --record` (record "Third release run", figures in `runs/signoff.csv`), and, where named, from the fourth release build, which took that run's routed database through the routed-hold stage of commit 5053ce4.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | throughput | 1,000 verdicts per 1,000 cycles | 1,000 | bench `test=workload` |
 | verdict latency | at most 5 cycles | 4 cycles, every request | every bench run |
-| setup at SS | WNS 0 | +32.9 ps placed; -16.3 ps (TNS -463.5 ps) at global route; -18.0 ps routed on the previous synthesis, before the timing stage | release run 3; development layout |
-| hold at SS and FF | WNS 0 | +10.5 ps and +5.0 ps at global route; +9.7 ps and -1.0 ps routed on the previous synthesis, before the timing stage | release run 3; development layout |
-| placed instances | about 50,000 | 61,386 placed, 67,345 at global route (taps, fill and macros aside) | release run 3 |
-| starting utilization | 52% | 52.01% at floorplan, 52.58% placed (core less keep-out), 49.70% placed of the whole core | release run 3 |
-| SLVT share | at most 35% | 1.13% (758 cells) at global route | release run 3 |
-| port budgets, exceptions, taps | locked limits | PASS (early sign-off) | CI 916276f |
-| line and branch coverage | 90% | 99.3% and 98.3% | CI 916276f |
-| mutants caught | 85% and 70% | 27 of 30, 19 of 20 in control | CI 916276f |
-| static IR drop | 2.5% per rail | 3.45% (VDD) and 4.29% (VSS) at the 21.6 um top grid; 1.96% and 2.40% at 10.8 um | development layout |
-| DRC, LVS, GDS | clean | DRC clean on 51 of 252 windows, LVS pass, GDS streamed | development layout |
-| ECO | no banned cell, at most 3% changed | all 1,559 banned instances replaced and 0.39% changed, before its detailed route; capacitance alone -30.4 ps setup at SS | development layout |
+| setup at SS | WNS 0 | +32.9 ps placed; -16.3 ps at global route; +10.0 ps routed and extracted (`signoff`) | release run 3; fourth build |
+| hold at SS and FF | WNS 0 | +12.3 ps at SS; -2.8 ps at FF before the routed-hold stage, +1.5 ps after it (`signoff`) | release run 3; fourth build |
+| placed instances | about 50,000 | 61,386 placed, 67,482 routed (taps, fill and macros aside) | release run 3 |
+| starting utilization | 52% | 52.01% at floorplan, 52.58% placed (core less keep-out), 53.38% routed of the whole core | release run 3 |
+| SLVT share | at most 35% | 1.13% (762 cells) routed | release run 3 |
+| port budgets, exceptions, taps | locked limits | PASS (early sign-off; `constrained`, `exceptions` and `sdc` in the whole run) | CI 916276f; release run 3 |
+| line and branch coverage | 90% | 99.3% and 98.3% | release run 3 |
+| mutants caught | 85% and 70% | 27 of 30, 19 of 20 in control | release run 3 |
+| static IR drop | 2.5% per rail | 1.96% (VDD) and 2.40% (VSS) | release run 3 |
+| clock slew, port skew | 60 ps at TT, 55.6 ps | 51.6 ps, 28.3 ps at SS | release run 3 |
+| DRC, LVS, GDS | clean | DRC clean on 51 of 252 windows, LVS pass (no short, no open), GDS streamed | release run 3 |
+| power | no limit; the IR target takes each SRAM at 3 mW | 91.6 mW at TT on `test=workload`, of which 79.7 mW counted in the regfile macros | release run 3 |
+| ECO | no banned cell, at most 3% changed | all 1,514 banned instances replaced and 0.47% changed, before its detailed route; capacitance alone -27.9 ps setup at SS | release run 3 (ECO not finished) |
 
 ## Using the repository
 
@@ -62,7 +62,7 @@ It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`
 
 | Target | Result |
 |---|---|
-| `make synth`, `place`, `scan`, `cts`, `global-route`, `route`, `finish` | the stages of `fpa` into `build/flow/fpa/`, ending in `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds`; `route` saves the router's full passes (`5_route_draft.odb`), then repairs timing on their extracted parasitics (`5_route_timed.odb`), then runs the router's repair passes (`5_route.odb`) |
+| `make synth`, `place`, `scan`, `cts`, `global-route`, `route`, `finish` | the stages of `fpa` into `build/flow/fpa/`, ending in `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds`; `route` saves the router's full passes (`5_route_draft.odb`), then repairs timing on their extracted parasitics (`5_route_timed.odb`), then runs one incremental pass of the router and its repair passes (`5_route.odb`), then mends the last hold misses by cells' slower twins of the same footprint (`5_route_eco.odb`) |
 | `make views` | GDS, netlist, SPEF, LEF abstract, a Liberty model for each corner and the SDC of `fpa` in `build/flow/fpa/views/` |
 | `make kit-update`, `check-kit-update` | the updated kit under `build/kit_update/`, and its own check with planted faults |
 | `make eco-netlist`, `eco-capacitance`, `eco`, `eco-finish`, `eco-views` | the ECO level into `build/flow/fpa_eco/`, and its views |
