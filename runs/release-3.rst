@@ -123,3 +123,8 @@ Fourth release build: the routed-hold stage
 -------------------------------------------
 
 A clean clone of commit 5053ce4 (release4) took the third run's databases up to `5_route.odb` with their input stamps (none of those stages ran again), and `make finish` ran the routed-hold stage and fill: extraction 2.5 min, `flow/route_eco.tcl` swapped the same three delay cells to RVT, and the extracted final block read setup +10.0 ps at SS and hold +12.3 ps at SS and +1.5 ps at FF. `signoff run signoff/fpa.toml --only slack` on it passed: setup +10.0 ps, hold +1.5 ps.
+
+Whole sign-off of the fourth release build
+------------------------------------------
+
+On the fourth release build, `make signoff-fpa RECORD=--record` wrote the views (276 s), passed the scan shift simulation (325 s) and the four-state reset check, failed our floorplan check on the instance count alone (67,482), and ran `signoff run signoff/fpa.toml -j 6 --record` in 2,363 s, beside CI and the ECO on the machine. It ended SIGNOFF PASS with 27 checks passed: setup +10.0 ps at SS and hold +1.5 ps at FF, every other figure as in the third run's whole run. Its 14 figures are in `runs/signoff.csv`.

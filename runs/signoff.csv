@@ -5,7 +5,7 @@ fpa,core_area_um2,22392.2
 fpa,die_area_um2,23717.9
 fpa,excepted_endpoints,1772
 fpa,exceptions,14
-fpa,hold_slack_ns,-0.002849
+fpa,hold_slack_ns,0.001538
 fpa,max_delays_ns,1.111
 fpa,period_ns,1.111
 fpa,power_mw,91.5881

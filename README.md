@@ -6,9 +6,9 @@
 
 ## Status
 
-The RTL was frozen at commit a4afbcb, and the outline with it: die 177.822 x 133.380 um (23,718 um2), core 173.502 x 129.060 um (22,392 um2), 4:3, sized at 52% of the core less the keep-out. From now on an RTL change needs a reason from a report, a review or a failing test. Synthesis changed after the freeze (commit d795e07), with the RTL as it was, so that the flops of `u_persist.slot_state` keep the RTL's names, and the floorplan now sets the frozen outline instead of deriving it. Nothing is signed off yet: only a whole `signoff` run that ends SIGNOFF PASS counts as sign-off.
+The RTL was frozen at commit a4afbcb, and the outline with it: die 177.822 x 133.380 um (23,718 um2), core 173.502 x 129.060 um (22,392 um2), 4:3, sized at 52% of the core less the keep-out. From now on an RTL change needs a reason from a report, a review or a failing test. Synthesis changed after the freeze (commit d795e07), with the RTL as it was, so that the flops of `u_persist.slot_state` keep the RTL's names, and the floorplan now sets the frozen outline instead of deriving it. Only a whole `signoff` run that ends SIGNOFF PASS counts as sign-off; `fpa` has one, `fpa_eco` not yet.
 
-The release layout is routed. In the third release run (record "Third release run"), the whole `signoff run signoff/fpa.toml` passed 22 checks, LVS, DRC, equivalence, `rtl`, IR, clocks and electrical among them, and missed only hold at FF, by 2.8 ps on three scan inputs. A stage on the routed database now mends such misses without touching a wire (`flow/route_eco.tcl`), and on the fourth release build, which is the third run's routed database taken through that stage, `signoff`'s slack check passed: setup +10.0 ps at SS, hold +1.5 ps at FF. A whole run on that build had not ended at this commit.
+The release layout is routed. In the third release run (record "Third release run"), the whole `signoff run signoff/fpa.toml` passed 22 checks, LVS, DRC, equivalence, `rtl`, IR, clocks and electrical among them, and missed only hold at FF, by 2.8 ps on three scan inputs. A stage on the routed database now mends such misses without touching a wire (`flow/route_eco.tcl`), and on the fourth release build, which is the third run's routed database taken through that stage, `signoff`'s slack check passed: setup +10.0 ps at SS, hold +1.5 ps at FF. The whole `signoff run signoff/fpa.toml` on that build ended SIGNOFF PASS, with 27 checks passed (record "Third release run", section "Whole sign-off of the fourth release build"): `fpa` is signed off on the installed kit.
 
 Closed:
 
@@ -18,11 +18,10 @@ Closed:
 - the floorplan check (outline as fixed, utilization, keep-out, pin sides, macro orientation, scan flops, routing layers, SLVT share), on the placed and on the routed block, but for the instance count,
 - scan stitching into nine chains and the scan shift simulation through each of them on the routed netlist (which fails on a broken chain), clock trees with hold repaired at both corners, global routing with no overflow, and detailed routing with no violation,
 - in the third release run's whole `signoff`: size, placement, structure, design, grid, equiv, crossings, LVS, bench, parasitics, electrical, corners, macros, power (91.6 mW at TT), coverage, constraints, exceptions, clocks, SDC, IR drop (1.96% on VDD, 2.40% on VSS), routing, gate-level simulation, DRC (51 of the die's 252 windows, no violation), `rtl` and mutants, and
-- setup and hold at every corner in both modes on the fourth release build (`signoff` slack check alone).
+- the whole `signoff` of the fourth release build: SIGNOFF PASS, setup and hold at every corner in both modes included.
 
 Open:
 
-- a whole `signoff` run of the fourth release build, which is to show SIGNOFF PASS for `fpa`, and its views,
 - the `fpa_eco` level. In the third release run the ECO stage did not start in `make signoff`, because of a fault in its make macro (now mended); started again, it replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its estimate after repair read setup +15.1 ps at SS and hold +5.0 ps at FF. The capacitance update alone took setup at SS from +10.0 to -17.9 ps on that layout. Its detailed route, fill, views, own check and `signoff run signoff/fpa_eco.toml` had not ended at this commit, and the ECO must run again on the fourth build's layout,
 - the IR margin on VSS is thin (2.40% against 2.5%),
 - the size: 67,482 placed instances in the routed block, 35% over the planned 50,000 even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`),
@@ -30,7 +29,7 @@ Open:
 
 ## Targets and results
 
-The function figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f") and from the third release run's whole `signoff`. The layout figures come from the third release run, a clean checkout of commit 0c06ccc placed and routed globally, then brought to commit 1123add for detailed routing, fill and `signoff run signoff/fpa.toml -j 6 --record` (record "Third release run", figures in `runs/signoff.csv`), and, where named, from the fourth release build, which took that run's routed database through the routed-hold stage of commit 5053ce4.
+The function figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f") and from the third release run's whole `signoff`. The layout figures come from the third release run, a clean checkout of commit 0c06ccc placed and routed globally, then brought to commit 1123add for detailed routing, fill and `signoff run signoff/fpa.toml -j 6 --record` (record "Third release run", and, where named, from the fourth release build, whose whole run wrote `runs/signoff.csv`, which took that run's routed database through the routed-hold stage of commit 5053ce4.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
