@@ -52,7 +52,7 @@ $(ECO_DIR)/reports/capacitance.figures: $(ECO_DIR)/capacitance.inputs
 	$(call eco_stage,$(OPENROAD) flow/eco_capacitance.tcl,capacitance)
 
 # REPLACEMENT, REPAIR AND INCREMENTAL ROUTE
-eco: $(ECO_DIR)/5_route.odb
+eco: $(ECO_DIR)/5_route_eco.odb
 
 # Repair reads the capacitance stage's extraction of the frozen layout with the updated rules.
 $(ECO_DIR)/eco.inputs: $(FLOW_DIR)/final.gds $(KIT_DIR)/update.done $(ECO_DIR)/reports/capacitance.figures FORCE
@@ -68,14 +68,28 @@ $(ECO_DIR)/rebase.inputs: $(ECO_DIR)/5_eco.def FORCE
 $(ECO_DIR)/5_route.odb: $(ECO_DIR)/rebase.inputs
 	$(call eco_stage,FLOW_HOME=$(ECO_HOME) $(OPENROAD) flow/eco_rebase.tcl,rebase)
 
+# ROUTED HOLD
+# The frozen level's routed-hold stage (flow/extract.tcl, then flow/route_eco.tcl) on the ECO's
+# routed layout: the last hold misses get a cell's slower twin of the same outline and pins, so
+# no wire changes. FLOW_HOME gives both scripts the update's LEF, layer RC and extraction rules.
+# Their cell timing comes from the installed kit's run-time Liberty, which the update only
+# shortens by the banned cells, so every cell of the ECO times the same; a banned twin is not in
+# the updated LEF, and route_eco.tcl stops on a twin that it cannot find.
+$(ECO_DIR)/route_eco.inputs: $(ECO_DIR)/5_route.odb FORCE
+	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl $(ECO_COMMON) $(KIT_DIR)/asap7/manifest.txt)
+
+$(ECO_DIR)/5_route_eco.odb: $(ECO_DIR)/route_eco.inputs
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl,route_extract)
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/route_eco.tcl,route_eco)
+
 # FILL AND FINAL VIEWS
 eco-finish: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/finish.inputs: $(ECO_DIR)/5_route.odb FORCE
+$(ECO_DIR)/finish.inputs: $(ECO_DIR)/5_route_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(ECO_COMMON))
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/finish.inputs
-	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) TECH_DIR=$(KIT_DIR)/tech FINISH_STAGE=5_route $(OPENROAD) flow/finish.tcl,finish)
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) TECH_DIR=$(KIT_DIR)/tech FINISH_STAGE=5_route_eco $(OPENROAD) flow/finish.tcl,finish)
 
 eco-views: $(ECO_DIR)/final.gds
 	$(call write_views,$(ECO_DIR),$(KIT_DIR)/tech,$(ECO_HOME),fpa_eco)

@@ -7,7 +7,7 @@ source flow/after_place.tcl
 source flow/fpa/clock.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
-# The routed stage to finish: 5_route_eco for fpa, 5_route for the ECO level.
+# The routed stage to finish, 5_route_eco on both levels, is named by make.
 if {![info exists ::env(FINISH_STAGE)]} {
   error "Finish: FINISH_STAGE is not set"
 }
