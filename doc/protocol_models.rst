@@ -196,7 +196,7 @@ The last runs were made with rumur 2025.02.02 on two threads, by `make -C model`
 
 Each reported "No error found" with every cover reached. The whole target took 6 min 14 s, compilation included. After the hold register replaced the repeated stamp read, the three pipeline runs were made again, on two threads beside other jobs, and the table gives their new figures. The message model did not change.
 
-`make -C model` also runs `python3 model/fpa_model.py --selftest`, which writes six port traces by hand and checks each with the reference model, once as written and once with one output changed. Each must pass as written and fail when changed. The scenarios are a hold in the cycle of the token's grant, a holder's completion between two NAKs on one counter word, a stale wait-queue entry after all 16 slots were busy, the oldest transaction held until it escalates by age, two completions of one core in consecutive cycles before another core's transaction escalates, and a directory NAK and a hold verdict of the oldest transaction in one cycle. All six passed, and the changed traces gave one error each.
+`make -C model` also runs `python3 model/fpa_model.py --selftest`, which writes seven port traces by hand and checks each with the reference model, once as written and once with one output changed. Each must pass as written and fail when changed. The scenarios are a hold in the cycle of the token's grant, a holder's completion between two NAKs on one counter word, a stale wait-queue entry after all 16 slots were busy, the oldest transaction held until it escalates by age, two completions of one core in consecutive cycles before another core's transaction escalates, a directory NAK and a hold verdict of the oldest transaction in one cycle, and a tie inside one core (two first requests 75 cycles apart in one tick, after the tick phase was measured at an age threshold of 0) that goes to the lower ID. All seven passed, and the changed traces gave one error each.
 
 After these changes we also ran `python3 model/fpa_model.py check` on the 13 bench traces then in `build/tb` (one for each run of "Verification plan" and one more), and it reported no error.
 

@@ -257,7 +257,9 @@ Reference model
 
 `model/fpa_model.py` runs with plain `python3` and needs nothing beyond the standard library. `python3 model/fpa_model.py check LOG` reads the log of a run made with `+trace`, steps the interface's rules over every cycle of it, and reports each verdict, flit, acknowledgment or register read that they do not allow. We use it to check the scoreboard of the testbench: both judge the same run, and a disagreement is a fault of one of them. It uses the testbench's bounds for the free timing.
 
-On traces of the twelve runs with seed 1, the model agrees with the testbench on eleven. In `test=oldest` it agrees up to the measurement of the tick phase. From there on it reports 256 differences, because it neither measures the tick phase nor follows the slot that the measurement leaves unjudged, so it cannot decide the ties inside a core.
+The model measures the tick phase from the ports alone. When a hold or NAK verdict of the slice's oldest transaction may or may not escalate by age, only because the tick boundary is unknown, it opens a priority escalation whose slot is not yet known. The first later verdict that shows the slot (a proceed over another core's token, or a NAK to another requester) closes the measurement, and the verdicts before it bound the boundary to a window of a few cycles. From then on, two first requests that both lie at least 12 cycles (the interface's find-oldest lag) clear of that window are compared by tick, core and transaction ID. The 12 cycles are our choice and are not derived from the RTL, whose stamp is taken a stage or two after the first request. While a measurement is open, any other escalation, a directory NAK on the line, a write of CONTROL or AGE_THRESHOLD, a read of AGE_ESCALATIONS or the end of the trace is reported as a model error, so an undecided case never passes.
+
+On traces of the twelve runs with seeds 1, 2 and 3 (the testbench of commit 9454d9c built with Verilator), the model agrees with the testbench on every run, with no difference. Before the tick phase was measured, it reported 256, 216 and 237 differences in `test=oldest` after the measurement. With the order of a tie inside a core flipped in the model, it reports 77 differences on the seed-1 trace of `test=oldest`. The model compares by tick over a slightly wider span of first requests than the testbench (26 to 234 cycles after the testbench's estimate of the boundary, against 40 to 216), and found no difference there. Neither side judges the drain's table reads after a measured slot is freed.
 
 `python3 model/fpa_model.py cases` writes `tests/cases/lines.hex`, the lines used by the directed runs: 96 lines on distinct counter words, then a group of lines on one word (two on one byte, two on other bytes) and one more line. The testbench checks its own line hash against the file when it loads it.
 

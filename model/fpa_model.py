@@ -24,6 +24,10 @@ PRIORITY_BOUND = 8
 QUEUE_BOUND = 16
 LAG = 12
 
+# Age stamps
+TICK = 256
+TICK_MARGIN = LAG                    # first requests this close to a possible tick boundary are compared by cycle
+
 
 def line_hash(line):
     return ((line & 0xFFF) ^ ((line >> 12) & 0xFFF) ^ ((line >> 24) & 0xFFF)
@@ -146,6 +150,8 @@ class Arbiter:
         self.collect = [None] * SLOTS
         self.first = {}
         self.ended = {}
+        self.ticks = None             # (lo, hi): the cycles between which one tick boundary lies
+        self.measure = None
         self.requests = {}
         self.completions = {}
         self.age_pending = {}
@@ -198,32 +204,62 @@ class Arbiter:
                 return p
         return None
 
-    def age_state(self, owner, d):
-        """2 when owner is certainly the over-age oldest transaction in cycle d, 1 when it may be."""
+    def tick_of(self, first):
+        """Tick of a first request, or None while the phase is unknown or the request lies near a boundary."""
+        if self.ticks is None:
+            return None
+        lo, hi = self.ticks
+        offset = (first - lo) % TICK
+        if offset < hi - lo + TICK_MARGIN or offset > TICK - TICK_MARGIN:
+            return None
+        return (first - lo) // TICK
+
+    def age_timing(self, owner, d):
+        """2 when owner is certainly past the age threshold in cycle d, 1 when it may be."""
         if not (self.control & 1 and self.control & 2) or owner not in self.first:
             return 0
         f = self.first[owner]
-        if d - f <= 256 * self.age - LAG:
+        if d - f <= TICK * self.age - LAG:
             return 0
-        certain = d - f - LAG >= 256 * (self.age + 1) and d - f >= LAG
+        return 2 if d - f - LAG >= TICK * (self.age + 1) else 1
+
+    def age_order(self, owner, d):
+        """2 when owner is certainly the slice's oldest transaction in cycle d, 1 when it may be."""
+        f = self.first[owner]
+        f_tick = self.tick_of(f)
         core = owner[0]
+        certain = True
         others = list(self.first.items()) + [(o, e[0]) for o, e in self.ended.items()
                                               if d - e[1] <= LAG and o not in self.first]
         for other, of in others:
             if other == owner:
                 continue
-            if not (of - f >= 256 or (f <= of and core < other[0])):
+            o_tick = self.tick_of(of)
+            if f_tick is not None and o_tick is not None:
+                older = maybe_older = (o_tick, other) < (f_tick, owner)
+            else:
+                older = f - of >= TICK or (of <= f and other[0] < core)
+                maybe_older = not (of - f >= TICK or (f <= of and core < other[0]))
+            if maybe_older:
                 certain = False
-            live = other in self.first
-            if live and d - of >= LAG and (f - of >= 256 or (of <= f and other[0] < core)):
+            if other in self.first and d - of >= LAG and older:
                 return 0
         return 2 if certain else 1
+
+    def age_state(self, owner, d):
+        """2 when owner is certainly the over-age oldest transaction in cycle d, 1 when it may be."""
+        timing = self.age_timing(owner, d)
+        if timing == 0:
+            return 0
+        return min(timing, self.age_order(owner, d))
 
     # ESCALATION
     def escalate(self, k, line, owner, cls, by_age, from_verdict=False):
         p = self.owned(owner)
         if p is not None:
             return
+        if self.measure is not None:
+            raise Mismatch("escalation of %s while the tick phase is measured" % (owner,))
         prio = self.priority
         if by_age and prio is not None and prio.alloc_hi != INF:
             if prio.alloc_hi > k:
@@ -293,6 +329,12 @@ class Arbiter:
         if kind >= 2:
             self.events["proto"] += 1
             return
+        m = self.measure
+        if m is not None and kind == 1 and (m["owner"] == owner or m["pr"].line == line):
+            raise Mismatch("directory NAK of %s on line %x while the tick phase is measured" % (owner, line))
+        if m is not None and m["owner"] == owner:
+            self.measure = None
+            self.error(k, "model: %s completed before its verdicts showed where the tick phase lies" % (owner,))
         if kind == 0:
             self.completed[owner] = k
             token = self.live_token(line)
@@ -337,10 +379,66 @@ class Arbiter:
         if by_count or by_age:
             self.escalate(k, line, owner, cls, by_age)
 
+    # TICK PHASE
+    def tick_candidate(self, d, r, allowed):
+        """True when the escalation by age at a hold or NAK verdict turns on the tick phase, which is unknown."""
+        owner = r["owner"]
+        m = self.measure
+        if m is not None and m["owner"] == owner:
+            if self.age_order(owner, d) != 2:
+                raise Mismatch("%s may stop being the oldest while the tick phase is measured" % (owner,))
+            r["tick"] = True
+            return True
+        if m is not None or self.ticks is not None or PROCEED in allowed:
+            return False
+        if self.priority is not None and self.priority.alloc_hi > d + 1:
+            return False
+        completion = self.completions.get(d - 2)
+        if completion is not None and completion[1] == owner:
+            return False
+        if self.age_timing(owner, d) != 1 or self.age_order(owner, d) != 2:
+            return False
+
+        # The escalation is taken as made at this verdict or a later hold or NAK of the same transaction. Its
+        # slot stays unknown until a verdict shows it, because the arbiter gives no other sign.
+        p = Persistent(r["line"], owner[0], owner[1], op_class(r["op"]), "priority", d + 1)
+        self.prs.append(p)
+        self.priority = p
+        self.measure = dict(owner=owner, pr=p, first=self.first[owner], threshold=self.age, candidates=[],
+                            blocked=False)
+        r["tick"] = True
+        return True
+
+    def tick_measured(self):
+        """Bound the tick boundary once a verdict has shown the slot of the measured escalation."""
+        m = self.measure
+        self.measure = None
+        p, candidates = m["pr"], m["candidates"]
+        if m["blocked"]:
+            raise Mismatch("escalation of %s may have waited for a slot" % (m["owner"],))
+
+        # A hold or NAK decided in cycle c can escalate only once the boundary that takes the stamp past the
+        # threshold has come, by c + 1 when the escalation is made, and must escalate when it came LAG cycles
+        # before c. The escalation then takes its slot within PRIORITY_BOUND cycles.
+        earliest = m["first"] + TICK * m["threshold"] + 1
+        lo, hi = INF, -INF
+        for i, c in enumerate(candidates):
+            if c + 1 <= p.alloc_hi and c + 1 + PRIORITY_BOUND >= p.alloc_lo:
+                lo = min(lo, max(earliest, candidates[i - 1] - LAG + 1) if i else earliest)
+                hi = max(hi, min(earliest + TICK - 1, c + 1))
+        if lo > hi:
+            raise Mismatch("no verdict of %s explains its escalation by age" % (m["owner"],))
+        self.ticks = (lo, hi)
+        self.events["age"] += 1
+
     # PENDING ALLOCATIONS
     def allocations(self, k):
         p = self.priority
-        if p is not None and p.alloc_hi == INF and not p.cancelled:
+        if self.measure is not None:
+            certain, possible = self.slot_counts(k, p)
+            if self.line_state(p.line, k, p) != 0 or possible >= SLOTS:
+                self.measure["blocked"] = True
+        elif p is not None and p.alloc_hi == INF and not p.cancelled:
             certain, possible = self.slot_counts(k, p)
             if self.line_state(p.line, k, p) == 0 and possible < SLOTS:
                 p.alloc_hi = k + PRIORITY_BOUND
@@ -515,7 +613,7 @@ class Arbiter:
         if r is not None:
             allowed, base, possible = self.decide(k, r["line"], r["owner"], r["op"])
             r.update(allowed=allowed, base=base, possible=possible)
-            if allowed & {HOLD, NAK}:
+            if allowed & {HOLD, NAK} and not self.tick_candidate(k, r, allowed):
                 age = self.age_state(r["owner"], k)
                 if age == 1 or (age == 2 and PROCEED in allowed):
                     raise Mismatch("age escalation after decision %d is uncertain" % k)
@@ -531,6 +629,8 @@ class Arbiter:
                 self.error(k, "verdict %d for %s, model allows %s" % (code, r["owner"], sorted(r["allowed"])))
             else:
                 self.narrow(r, code, k - 2)
+                if r.get("tick") and code != PROCEED and self.measure is not None:
+                    self.measure["candidates"].append(k - 2)
             self.events["hold"] += code == HOLD
             self.events["nakv"] += code == NAK
         elif r is not None:
@@ -549,9 +649,11 @@ class Arbiter:
                 self.first.setdefault((core, txn), k)
                 self.requests[k] = dict(line=line, owner=(core, txn), op=op)
             elif kind == "W":
-                self.register_write(fields[0], fields[1])
+                self.register_write(k, fields[0], fields[1])
             elif kind == "G":
                 self.register_read(k, fields[0], fields[1])
+        if self.measure is not None and self.measure["pr"].alloc_hi != INF:
+            self.tick_measured()
         self.tokens = [t for t in self.tokens if t[4] == INF or t[4] + 8 >= k]
         self.prs = [p for p in self.prs if p in self.queue or p is self.priority
                     or not ((p.free_hi != INF and p.free_hi + 16 < k) or p.alloc_lo == INF)]
@@ -559,19 +661,26 @@ class Arbiter:
     def narrow(self, r, code, d):
         owner = r["owner"]
         naks = [p for p in r["possible"] if p.owner() != owner]
+        owns = [p for p in r["possible"] if p.owner() == owner]
         if code == NAK and len(naks) == 1:
-            p = naks[0]
-            p.alloc_hi = min(p.alloc_hi, d)
-            p.free_lo = max(p.free_lo, d)
-        if code != NAK:
-            for p in naks:
-                if p.alloc_lo <= d < p.alloc_hi:
-                    p.alloc_lo = d + 1
-                elif p.free_lo < d <= p.free_hi:
-                    p.free_hi = d - 1
+            self.stands(naks[0], d)
+        if code == PROCEED and r["base"] != PROCEED and len(owns) == 1:
+            self.stands(owns[0], d)
+        for p in (naks if code != NAK else []) + (owns if code != PROCEED else []):
+            if p.alloc_lo <= d < p.alloc_hi:
+                p.alloc_lo = d + 1
+            elif p.free_lo < d <= p.free_hi:
+                p.free_hi = d - 1
+
+    @staticmethod
+    def stands(p, d):
+        p.alloc_hi = min(p.alloc_hi, d)
+        p.free_lo = max(p.free_lo, d)
 
     # REGISTERS
-    def register_write(self, address, data):
+    def register_write(self, k, address, data):
+        if self.measure is not None and address in (0, 3):
+            self.error(k, "model: register %03x written while the tick phase is measured" % address)
         if address == 0:
             self.control = data & 3
         elif address == 1:
@@ -594,7 +703,9 @@ class Arbiter:
             self.token_entries = data & 0xFF
         names = {0x10: "nak", 0x11: "grant", 0x12: "hold", 0x13: "nakv", 0x14: "count", 0x15: "age",
                  0x16: "full", 0x19: "proto"}
-        if address in names and data != self.events[names[address]]:
+        if address == 0x15 and self.measure is not None:
+            self.error(k, "model: AGE_ESCALATIONS read while the tick phase is measured")
+        elif address in names and data != self.events[names[address]]:
             self.error(k, "register %03x reads %d, model %d" % (address, data, self.events[names[address]]))
         if address == 0x17 and not self.events["drain_lo"] <= data <= self.events["drain_hi"]:
             self.error(k, "DRAINS reads %d, model %d to %d" % (data, self.events["drain_lo"], self.events["drain_hi"]))
@@ -632,6 +743,9 @@ def check_trace(lines):
         return ["trace holds no events"]
     for k in range(min(cycles), max(cycles) + 1):
         model.step(k, cycles.get(k, []))
+    if model.measure is not None:
+        owner = model.measure["owner"]
+        model.error(max(cycles), "model: the trace ends before the tick phase of %s is known" % (owner,))
     return model.errors
 
 
@@ -779,8 +893,38 @@ def scenario_same_cycle_age(bad):
     return script.errors()
 
 
+def scenario_tick_tie(bad):
+    """At an age threshold of 0, the held transaction 8.0 escalates at one of its last two hold verdicts,
+    which places the tick boundary. Core 5 then first-requests 5.9 and, 75 cycles later, 5.3 in one tick. The
+    tie goes to the lower ID, so 5.3 escalates at its hold verdict and its slot NAKs 5.9."""
+    script = Script()
+    k = script.reset()
+    line = script.lines[6]
+    script.write(k, 1, 1)
+    script.write(k, 3, 0)
+    script.completion(k + 10, 9, 0, line, 1)
+    first = k + 20
+
+    # Measurement
+    for i in range(42):
+        script.request(first + 6 * i, 8, 0, line, HOLD)
+    script.request(first + 252, 8, 0, line, PROCEED)
+    script.completion(first + 258, 8, 0, line, 0)
+
+    # Tie inside core 5
+    script.write(first + 270, 3, 1)
+    script.request(first + 565, 5, 9, line, HOLD)
+    script.request(first + 640, 5, 3, line, HOLD)
+    script.request(first + 1200, 5, 9, line, HOLD)
+    script.request(first + 1212, 5, 3, line, HOLD)
+    script.request(first + 1230, 5, 9, line, PROCEED if bad else NAK)
+    script.request(first + 1240, 5, 3, line, PROCEED)
+    script.read(first + 1260, 0x15, 2)
+    return script.errors()
+
+
 SCENARIOS = [scenario_grant_hold, scenario_counter_word, scenario_stale_queue, scenario_oldest_held,
-             scenario_recompute, scenario_same_cycle_age]
+             scenario_recompute, scenario_same_cycle_age, scenario_tick_tie]
 
 
 def selftest():

@@ -14,6 +14,7 @@ Closed:
 
 - every testbench run passes, with coverage and mutants above their bars,
 - the message and pipeline models pass, and each of 15 broken variants fails,
+- the reference model agrees with the testbench on the traces of all twelve runs with seeds 1, 2 and 3, `test=oldest` after its tick-phase measurement included,
 - the early sign-off of constraints and taps on the placed database, and of the ECO level's netlist,
 - the floorplan check (outline as fixed, utilization, keep-out, pin sides, macro orientation, scan flops, routing layers, SLVT share), on the placed and on the routed block, but for the instance count,
 - scan stitching into nine chains and the scan shift simulation through each of them on the routed netlist (which fails on a broken chain), clock trees with hold repaired at both corners, global routing with no overflow, and detailed routing with no violation,
@@ -24,8 +25,7 @@ Open:
 
 - the `fpa_eco` level. In the third release run the ECO stage did not start in `make signoff`, because of a fault in its make macro (now mended); started again, it replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its estimate after repair read setup +15.1 ps at SS and hold +5.0 ps at FF. The capacitance update alone took setup at SS from +10.0 to -17.9 ps on that layout. Its detailed route, fill, views, own check and `signoff run signoff/fpa_eco.toml` had not ended at this commit, and the ECO must run again on the fourth build's layout,
 - the IR margin on VSS is thin (2.40% against 2.5%),
-- the size: 67,482 placed instances in the routed block, 35% over the planned 50,000 even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`),
-- a known miss in `signoff/pending`: the reference model disagrees with the testbench after the tick-phase measurement of one run.
+- the size: 67,482 placed instances in the routed block, 35% over the planned 50,000 even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`).
 
 ## Targets and results
 
