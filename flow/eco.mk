@@ -70,8 +70,8 @@ $(ECO_DIR)/5_route.odb: $(ECO_DIR)/rebase.inputs
 
 # ROUTED HOLD
 # The frozen level's routed-hold stage (flow/extract.tcl, then flow/route_eco.tcl) on the ECO's
-# routed layout: the last hold misses get a cell's slower twin of the same outline and pins, so
-# no wire changes. FLOW_HOME gives both scripts the update's LEF, layer RC and extraction rules.
+# routed layout: the last hold misses get a cell's slower twin of the same outline and pins, and
+# setup misses a faster one, so no wire changes. FLOW_HOME gives both scripts the update's LEF, layer RC and extraction rules.
 # Their cell timing comes from the installed kit's run-time Liberty, which the update only
 # shortens by the banned cells, so every cell of the ECO times the same; a banned twin is not in
 # the updated LEF, and route_eco.tcl stops on a twin that it cannot find.

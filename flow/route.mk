@@ -69,7 +69,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route_repair.inputs
 	$(call route_stage,flow/detail_route_repair.tcl,detail_route_repair)
 
 # The last hold misses, mended on the routed database's extraction by cells' slower twins of the
-# same footprint, so that no wire changes (flow/route_eco.tcl).
+# same footprint, and setup misses by faster ones, so that no wire changes (flow/route_eco.tcl).
 $(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/5_route.odb FORCE
 	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl $(ROUTE_COMMON))
 

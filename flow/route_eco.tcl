@@ -16,10 +16,16 @@ file mkdir $flow_dir/reports
 # about 50 minutes. Here a cell on each failing path gets its slower twin of the same footprint:
 # an LVT cell becomes RVT, an SLVT one LVT. The twins have the same outline and pins, so every
 # wire stays as routed and the extraction stays valid. A cell is swapped only while every setup
-# path through it keeps the floor below at SS. Make runs flow/extract.tcl on 5_route first.
+# path through it keeps the floor below at SS. Setup misses at SS are mended the other way, by a
+# faster twin (RVT to LVT, LVT to SLVT) where hold through the cell keeps its own floor at
+# both corners. The ECO level runs this stage too, and the kit update bans some SLVT cells,
+# whose masters are missing from its LEF, so those cells keep their Vt. Make runs
+# flow/extract.tcl on 5_route first.
 set routed_hold_margin 2                  ;# ps, at SS and FF
 set routed_hold_setup_floor 30            ;# ps of setup at SS through a swapped cell
-set routed_hold_rounds 4
+set routed_setup_margin 0                 ;# ps, at SS
+set routed_setup_hold_floor 7             ;# ps of hold at SS and FF through a swapped cell
+set routed_rounds 4
 
 load_stage 5_route
 foreach corner {slow fast} {
@@ -28,15 +34,17 @@ foreach corner {slow fast} {
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The slower twin of a master, or "" where it has none.
-proc slower_twin {name} {
-  if {[regexp {^(\w+)_ASAP7_75t_L$} $name -> cell]} {
-    return ${cell}_ASAP7_75t_R
+# A master's twin of the next slower or faster Vt, or "" where it has none.
+proc vt_twin {name direction} {
+  if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} $name -> cell vt]} {
+    return ""
   }
-  if {[regexp {^(\w+)_ASAP7_75t_SL$} $name -> cell]} {
-    return ${cell}_ASAP7_75t_L
+  set order {SL L R}
+  set index [expr {[lsearch $order $vt] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
   }
-  return ""
+  return ${cell}_ASAP7_75t_[lindex $order $index]
 }
 
 # A master's outline and pin shapes, to compare twins.
@@ -55,10 +63,10 @@ proc master_shape {master} {
 
 # The output pins of each failing path, from the endpoint back towards the launching register,
 # by name: a swap rebuilds the timing graph, so no path object outlives it.
-proc hold_miss_outputs {margin} {
+proc miss_outputs {path_delay scenes margin} {
   set paths {}
-  foreach scene {slow fast} {
-    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+  foreach scene $scenes {
+    foreach path_end [find_timing_paths -path_delay $path_delay -scenes $scene -slack_max $margin \
         -group_path_count 100000 -endpoint_path_count 1] {
       set outputs {}
       foreach point [get_property $path_end points] {
@@ -73,27 +81,44 @@ proc hold_miss_outputs {margin} {
   return $paths
 }
 
-set swaps {}
-for {set round 1} {$round <= $routed_hold_rounds} {incr round} {
-  set paths [hold_miss_outputs $routed_hold_margin]
-  puts "Routed hold, round $round: [llength $paths] endpoints under $routed_hold_margin ps"
+# The worst slack of the paths through a pin, or "" where none is timed.
+proc slack_through {pin path_delay scene} {
+  set path_end [lindex [find_timing_paths -through $pin -path_delay $path_delay -scenes $scene] 0]
+  if {$path_end eq ""} {
+    return ""
+  }
+  return [get_property $path_end slack]
+}
+
+# The first combinational cell back from each path's endpoint that has a twin and timing to spare
+# on the other side takes its twin. Returns the number of cells swapped.
+proc swap_on_paths {paths direction} {
+  global db block swaps routed_hold_setup_floor routed_setup_hold_floor
   set swapped 0
   foreach outputs $paths {
-    # The first combinational cell back from the endpoint with a slower twin and setup to spare
-    # takes it.
     foreach pin_name $outputs {
       set pin [get_pins $pin_name]
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
       set master [$inst getMaster]
       if {[$master isSequential]} continue
-      set twin_name [slower_twin [$master getName]]
+      set twin_name [vt_twin [$master getName] $direction]
       if {$twin_name eq ""} continue
-      set setup [lindex [find_timing_paths -through $pin -path_delay max -scenes slow] 0]
-      if {$setup ne "" && [get_property $setup slack] < $routed_hold_setup_floor} continue
       set twin [$db findMaster $twin_name]
+      if {$twin eq "NULL" && $direction eq "faster"} continue
       if {$twin eq "NULL" || [master_shape $twin] ne [master_shape $master]} {
-        error "Routed hold: $twin_name is not a twin of [$master getName] in outline and pins"
+        error "Routed timing: $twin_name is not a twin of [$master getName] in outline and pins"
+      }
+      if {$direction eq "slower"} {
+        set setup [slack_through $pin max slow]
+        if {$setup ne "" && $setup < $routed_hold_setup_floor} continue
+      } else {
+        set spare 1
+        foreach scene {slow fast} {
+          set hold [slack_through $pin min $scene]
+          if {$hold ne "" && $hold < $routed_setup_hold_floor} {set spare 0}
+        }
+        if {!$spare} continue
       }
       $inst swapMaster $twin
       dict set swaps [$inst getName] [list [$master getName] $twin_name]
@@ -101,7 +126,26 @@ for {set round 1} {$round <= $routed_hold_rounds} {incr round} {
       break
     }
   }
+  return $swapped
+}
+
+set swaps {}
+
+# HOLD
+for {set round 1} {$round <= $routed_rounds} {incr round} {
+  set paths [miss_outputs min {slow fast} $routed_hold_margin]
+  puts "Routed hold, round $round: [llength $paths] endpoints under $routed_hold_margin ps"
+  set swapped [swap_on_paths $paths slower]
   puts "Routed hold, round $round: $swapped cells swapped to their slower twins"
+  if {$swapped == 0} break
+}
+
+# SETUP
+for {set round 1} {$round <= $routed_rounds} {incr round} {
+  set paths [miss_outputs max slow $routed_setup_margin]
+  puts "Routed setup, round $round: [llength $paths] endpoints under $routed_setup_margin ps"
+  set swapped [swap_on_paths $paths faster]
+  puts "Routed setup, round $round: $swapped cells swapped to their faster twins"
   if {$swapped == 0} break
 }
 
@@ -110,7 +154,7 @@ dict for {name change} $swaps {
   puts $handle "$name [lindex $change 0] [lindex $change 1]"
 }
 close $handle
-puts "Routed hold: [dict size $swaps] cells swapped in all"
+puts "Routed timing: [dict size $swaps] cells swapped in all"
 save_stage 5_route_eco
 report_figures 5_route_eco
 report_corner_figures 5_route_eco

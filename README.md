@@ -61,10 +61,10 @@ It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`
 
 | Target | Result |
 |---|---|
-| `make synth`, `place`, `scan`, `cts`, `global-route`, `route`, `finish` | the stages of `fpa` into `build/flow/fpa/`, ending in `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds`; `route` saves the router's full passes (`5_route_draft.odb`), then repairs timing on their extracted parasitics (`5_route_timed.odb`), then runs one incremental pass of the router and its repair passes (`5_route.odb`), then mends the last hold misses by cells' slower twins of the same footprint (`5_route_eco.odb`) |
+| `make synth`, `place`, `scan`, `cts`, `global-route`, `route`, `finish` | the stages of `fpa` into `build/flow/fpa/`, ending in `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds`; `route` saves the router's full passes (`5_route_draft.odb`), then repairs timing on their extracted parasitics (`5_route_timed.odb`), then runs one incremental pass of the router and its repair passes (`5_route.odb`), then mends the last hold misses by cells' slower twins of the same footprint, and setup misses by faster twins (`5_route_eco.odb`) |
 | `make views` | GDS, netlist, SPEF, LEF abstract, a Liberty model for each corner and the SDC of `fpa` in `build/flow/fpa/views/` |
 | `make kit-update`, `check-kit-update` | the updated kit under `build/kit_update/`, and its own check with planted faults |
-| `make eco-netlist`, `eco-capacitance`, `eco`, `eco-finish`, `eco-views` | the ECO level into `build/flow/fpa_eco/`, and its views; `eco` replaces, repairs and reroutes (`5_eco.def`), reads the result back on the updated LEF (`5_route.odb`) and mends the last hold misses by slower twins as `fpa`'s routed-hold stage does (`5_route_eco.odb`) |
+| `make eco-netlist`, `eco-capacitance`, `eco`, `eco-finish`, `eco-views` | the ECO level into `build/flow/fpa_eco/`, and its views; `eco` replaces, repairs and reroutes (`5_eco.def`), reads the result back on the updated LEF (`5_route.odb`) and mends the last hold and setup misses by Vt twins as `fpa`'s routed-hold stage does (`5_route_eco.odb`) |
 | `make check-scan`, `check-scan-selftest` | the scan shift simulation through every chain of the routed netlist, and its run on a broken chain |
 | `make check-final`, `check-eco-final` | the floorplan check with SLVT share and instance count, on each routed level |
 | `make check-eco`, `check-eco-selftest` | the ECO check (banned cells, changes, macros, grid, capacitance-only slack) and its planted faults |
