@@ -44,3 +44,7 @@ release-3,2026-12-21,1123add,route_draft (extracted full passes),67345,9447.1,56
 release-3,2026-12-21,1123add,route_timing (estimate),67482,9458.3,56.50,53.38,0.0140,0.0,0.0050,,
 release-3,2026-12-21,1123add,final (extracted),67482,9458.3,56.50,53.38,0.0100,0.0,-0.0028,,0
 release-4,2026-12-21,5053ce4,final (extracted; routed-hold stage),67482,9458.3,56.50,53.38,0.0100,0.0,0.0015,,0
+release-4-eco,2026-12-22,9454d9c,eco_replaced (estimate),68996,9510.7,56.75,53.61,-0.0305,-1.8919,0.0012,,
+release-4-eco,2026-12-22,9454d9c,eco_global_route (estimate after repair),69036,9515.3,56.77,53.63,0.0151,0.0,0.0050,,
+release-4-eco,2026-12-22,9454d9c,eco route (incremental pass),69036,9515.3,56.77,53.63,,,,,13042
+release-4-eco,2026-12-22,9454d9c,eco route (first repair pass),69036,9515.3,56.77,53.63,,,,,5452

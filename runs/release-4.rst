@@ -1,0 +1,77 @@
+make signoff on the fourth release build
+========================================
+
+The fourth release build (a clean clone of commit 5053ce4 that took the third release run's databases up to `5_route.odb` with their input stamps) was brought to commit 9454d9c, and `make signoff RECORD=--record` was run on it. Commit 9454d9c runs the routed-hold stage on the ECO level too and changes a comment in `flow/finish.tcl`, so `fpa`'s fill and GDS ran again. No stage before them ran again, because their input stamps were unchanged. The frozen level's checks and the ECO ran side by side, as `make signoff` runs them (`-j2`), the flow on eight threads and `signoff` with six jobs.
+
+fpa
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - fill, extraction and GDS (`make finish`)
+     - 326 s
+     - setup +10.0 ps at SS, hold +12.3 ps at SS and +1.5 ps at FF, as in the fourth build's earlier finish
+   * - views, one corner a session
+     - 200 s
+     - written
+   * - scan shift simulation and its broken chain
+     - 305 s
+     - 9 chains shift 9,438 scan flops; the broken chain fails
+   * - floorplan check of the routed block
+     - 78 s
+     - fails the instance count only (67,482 against about 50,000)
+   * - four-state reset simulation
+     - 44 s
+     - passed
+   * - `signoff run signoff/fpa.toml -j 6 --record`
+     - 2,212 s
+     - SIGNOFF PASS, 27 checks passed
+
+The whole run's figures equal those that the fourth build's earlier run wrote to `runs/signoff.csv` (setup +10.0 ps, hold +1.5 ps, 91.6 mW), so the file did not change. Its slowest checks were mutants (2,198 s from the start), DRC (2,037 s) and `rtl` (2,020 s). `lock` was not applicable in the clone, which has no copy of the locked limits beside it.
+
+fpa_eco
+-------
+
+The kit update took 108 s. The ECO stage's replacements, changes and estimate were those of the third run's layout, whose netlist and placement this layout shares. Hold at FF differs from the third run's in the capacitance stage, because of the three delay cells on their slower twins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - frozen layout, installed rules
+     - setup +10.0 ps at SS, hold +1.5 ps at FF
+   * - frozen layout, updated rules (capacitance alone)
+     - setup -17.9 ps at SS, hold +2.3 ps at FF
+   * - banned instances replaced
+     - 1,514
+   * - cells added, removed, resized beyond them
+     - 40, 0, 279 (0.47% of 67,492)
+   * - nets whose wires were destroyed
+     - 7,534
+   * - estimate after repair, before routing
+     - setup +15.1 ps at SS, hold +5.0 ps at FF
+
+The router's incremental pass for those nets took 83 minutes on eight threads (26.0 GB peak) and left 13,042 violations, three times the frozen level's 4,015 after its own incremental pass, where 139 cells had changed. The first repair pass took 118 minutes (27.1 GB peak) and left 5,452, where the frozen level's left 300 of 4,015. Most of what remained were shorts on M2 to M5 and end-of-line keep-out on M2 to M4, so the rerouted nets lack room among the wires that stayed:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    389      0    136      0     42      0     16      0
+   EOL                  0     67      0     46      0     54      0     12      0      2      0      1
+   Metal Spacing        7     84      0    143      0     50      0     58      0     26      0      1
+   Recheck              0     32      0     31      0     11      0      2      0      0      0      0
+   Short                0    508     21    934      9    897      2    232      0     96      0      2
+   eolKeepOut           0    384      0    390      0    623      0    111      0     27      0      6
+
+The ECO stage had not ended when the session closed, and the run was stopped in its second repair pass, so no routed ECO database, GDS or `signoff run signoff/fpa_eco.toml` came from it. The 7,534 nets whose wires were destroyed follow from the replacements themselves (each banned gate becomes two cells, and only new and resized cells may move), so the reroute cannot be made much smaller without another replacement.
+
+Changes after this run
+----------------------
+
+- The ECO's detailed routing now takes fourteen threads, and `make signoff` builds the ECO's layout alone before the two levels' checks run side by side (commit 86aa9e8). On eight threads this run's route would have needed well over four hours.
+- The routed-hold stage also mends setup misses at SS by faster Vt twins (commit 6ce3f57), so the ECO level has a way to close a few picoseconds of setup without new wires. On a copy of the third run's routed `fpa` with a 12 ps test margin it swapped one AND2 from RVT to LVT and took setup at SS from +10.0 to +13.5 ps, with hold unchanged. With the committed margin of 0 ps, on the same copy, it swapped only the three delay cells that the hold rounds take, as before, and left setup at +10.0 ps.

@@ -6,9 +6,11 @@
 
 ## Status
 
-The RTL was frozen at commit a4afbcb, and the outline with it: die 177.822 x 133.380 um (23,718 um2), core 173.502 x 129.060 um (22,392 um2), 4:3, sized at 52% of the core less the keep-out. From now on an RTL change needs a reason from a report, a review or a failing test. Synthesis changed after the freeze (commit d795e07), with the RTL as it was, so that the flops of `u_persist.slot_state` keep the RTL's names, and the floorplan now sets the frozen outline instead of deriving it. Only a whole `signoff` run that ends SIGNOFF PASS counts as sign-off; `fpa` has one, `fpa_eco` not yet.
+The RTL was frozen at commit a4afbcb, and the outline with it: die 177.822 x 133.380 um (23,718 um2), core 173.502 x 129.060 um (22,392 um2), 4:3, sized at 52% of the core less the keep-out. From now on an RTL change needs a reason from a report, a review or a failing test. Synthesis changed after the freeze (commit d795e07), with the RTL as it was, so that the flops of `u_persist.slot_state` keep the RTL's names, and the floorplan now sets the frozen outline instead of deriving it. Only a whole `signoff` run that ends SIGNOFF PASS counts as sign-off; `fpa` has two, `fpa_eco` none yet.
 
 The release layout is routed. In the third release run (record "Third release run"), the whole `signoff run signoff/fpa.toml` passed 22 checks, LVS, DRC, equivalence, `rtl`, IR, clocks and electrical among them, and missed only hold at FF, by 2.8 ps on three scan inputs. A stage on the routed database now mends such misses without touching a wire (`flow/route_eco.tcl`), and on the fourth release build, which is the third run's routed database taken through that stage, `signoff`'s slack check passed: setup +10.0 ps at SS, hold +1.5 ps at FF. The whole `signoff run signoff/fpa.toml` on that build ended SIGNOFF PASS, with 27 checks passed (record "Third release run", section "Whole sign-off of the fourth release build"): `fpa` is signed off on the installed kit.
+
+`make signoff RECORD=--record` then ran on the fourth release build at commit 9454d9c (record "make signoff on the fourth release build"). It filled and streamed `fpa` again, and its whole `signoff run signoff/fpa.toml` ended SIGNOFF PASS again, with 27 checks passed and the same figures. Its ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, but its detailed route, on eight threads, had not ended when the session closed: the incremental pass left 13,042 violations after 83 minutes and the first repair pass 5,452 after 118 more, mostly shorts on M2 to M5. The ECO now routes alone on fourteen threads, and has to run again from its replacement stage.
 
 Closed:
 
@@ -19,17 +21,17 @@ Closed:
 - the floorplan check (outline as fixed, utilization, keep-out, pin sides, macro orientation, scan flops, routing layers, SLVT share), on the placed and on the routed block, but for the instance count,
 - scan stitching into nine chains and the scan shift simulation through each of them on the routed netlist (which fails on a broken chain), clock trees with hold repaired at both corners, global routing with no overflow, and detailed routing with no violation,
 - in the third release run's whole `signoff`: size, placement, structure, design, grid, equiv, crossings, LVS, bench, parasitics, electrical, corners, macros, power (91.6 mW at TT), coverage, constraints, exceptions, clocks, SDC, IR drop (1.96% on VDD, 2.40% on VSS), routing, gate-level simulation, DRC (51 of the die's 252 windows, no violation), `rtl` and mutants, and
-- the whole `signoff` of the fourth release build: SIGNOFF PASS, setup and hold at every corner in both modes included.
+- the whole `signoff` of `fpa` on the fourth release build: SIGNOFF PASS, setup and hold at every corner in both modes included, twice, the second time in `make signoff` at commit 9454d9c.
 
 Open:
 
-- the `fpa_eco` level. In the third release run the ECO stage did not start in `make signoff`, because of a fault in its make macro (now mended); started again, it replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its estimate after repair read setup +15.1 ps at SS and hold +5.0 ps at FF. The capacitance update alone took setup at SS from +10.0 to -17.9 ps on that layout. Its detailed route, fill, views, own check and `signoff run signoff/fpa_eco.toml` had not ended at this commit, and the ECO must run again on the fourth build's layout,
+- the `fpa_eco` level. On the fourth release build the ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its estimate after repair read setup +15.1 ps at SS and hold +5.0 ps at FF. The capacitance update alone took setup at SS from +10.0 to -17.9 ps on that layout. Its detailed route converged slowly (13,042 violations after the incremental pass, 5,452 after the first repair pass, on eight threads) and had not ended at this commit, so its fill, views, own check and `signoff run signoff/fpa_eco.toml` have not run,
 - the IR margin on VSS is thin (2.40% against 2.5%),
 - the size: 67,482 placed instances in the routed block, 35% over the planned 50,000 even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`).
 
 ## Targets and results
 
-The function figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f") and from the third release run's whole `signoff`. The layout figures come from the third release run, a clean checkout of commit 0c06ccc placed and routed globally, then brought to commit 1123add for detailed routing, fill and `signoff run signoff/fpa.toml -j 6 --record` (record "Third release run", and, where named, from the fourth release build, whose whole run wrote `runs/signoff.csv`, which took that run's routed database through the routed-hold stage of commit 5053ce4.
+The function figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f") and from the third release run's whole `signoff`. The layout figures come from the third release run, a clean checkout of commit 0c06ccc placed and routed globally, then brought to commit 1123add for detailed routing, fill and `signoff run signoff/fpa.toml -j 6 --record` (record "Third release run"). Where the table names the fourth build, they come from the fourth release build, which took that run's routed database through the routed-hold stage of commit 5053ce4, and whose `make signoff RECORD=--record` at commit 9454d9c wrote `runs/signoff.csv` (record "make signoff on the fourth release build").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -47,7 +49,7 @@ The function figures come from `make ci` on a clean checkout of commit 916276f (
 | clock slew, port skew | 60 ps at TT, 55.6 ps | 51.6 ps, 28.3 ps at SS | release run 3 |
 | DRC, LVS, GDS | clean | DRC clean on 51 of 252 windows, LVS pass (no short, no open), GDS streamed | release run 3 |
 | power | no limit; the IR target takes each SRAM at 3 mW | 91.6 mW at TT on `test=workload`, of which 79.7 mW counted in the regfile macros | release run 3 |
-| ECO | no banned cell, at most 3% changed | all 1,514 banned instances replaced and 0.47% changed, before its detailed route; capacitance alone -27.9 ps setup at SS | release run 3 (ECO not finished) |
+| ECO | no banned cell, at most 3% changed | all 1,514 banned instances replaced and 0.47% changed, before its detailed route; capacitance alone -27.9 ps setup at SS | release run 3 and `make signoff` on the fourth build (ECO route not finished) |
 
 ## Using the repository
 
@@ -57,7 +59,7 @@ The test command, which CI runs on a clean checkout after installing its package
 
 It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`, builds the block through detailed placement, runs `signoff run signoff/fpa.toml --early` on the placed database, holds the placed design to the floorplan and scan targets with the floorplan check (outline fixed at RTL freeze, utilization, keep-out, pin sides, macro orientation, scan flops, routing layers), and simulates the synthesized netlist from reset in Icarus to show that no control output is unknown. It then builds the ECO level's netlist and runs `signoff run signoff/fpa_eco.toml --early` on it. The checks are also run on planted faults and must fail on them. It took 32 minutes on eight threads at commit 07ccc71 (record "CI on a clean checkout of commit 07ccc71").
 
-`make signoff` rebuilds both levels from the checkout to GDS, the ECO included, writes the hand-off views, and runs `signoff` on both configurations and our own checks. It takes hours and is not part of CI. `build/signoff_steps/summary.txt` lists each step with its exit status, time and verdict.
+`make signoff` rebuilds both levels from the checkout to GDS, the ECO included, writes the hand-off views, and runs `signoff` on both configurations and our own checks. It builds the ECO's layout alone, since its detailed routing takes fourteen threads, then runs the two levels' checks side by side. It takes hours and is not part of CI; `make signoff-fpa` and `make signoff-eco` run one level's part. `build/signoff_steps/summary.txt` lists each step with its exit status, time and verdict.
 
 | Target | Result |
 |---|---|
