@@ -10,10 +10,11 @@ ECO_DIR := build/flow/fpa_eco
 TECH_DIR := build/tech
 LOG_DIR := $(FLOW_DIR)/logs
 THREADS := 8
-# Detailed routing of fpa runs alone and is most of a build's time, so it takes fourteen threads.
+# Detailed routing, of fpa and of the ECO, runs alone and is most of a build's time, so it takes
+# fourteen threads.
 ROUTE_THREADS := 14
 SIGNOFF ?= signoff
-# The whole sign-off runs of the two levels run side by side, beside the ECO's routing.
+# The whole sign-off runs of the two levels run side by side.
 SIGNOFF_JOBS := 6
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -no_init -exit -python
@@ -151,9 +152,10 @@ eco-early: $(ECO_DIR)/1_synth.v
 
 # SIGN-OFF
 # Every level from the checkout to GDS, the ECO included, then signoff on both levels and our
-# own checks. Once the frozen layout exists, the checks of the frozen level and the whole ECO
-# run side by side. Every step runs even after another failed, and the summary lists each
-# step's exit status and time, with signoff's verdict.
+# own checks. The ECO's layout is built alone once the frozen one exists, because its detailed
+# routing takes fourteen threads, and the checks of the two levels then run side by side. Every
+# step runs even after another failed, and the summary lists each step's exit status and time,
+# with signoff's verdict.
 SIGNOFF_STEPS := build/signoff_steps
 SIGNOFF_SUMMARY := $(SIGNOFF_STEPS)/summary.txt
 RECORD ?=
@@ -164,12 +166,13 @@ define signoff_step
 	echo "$(2) $$status $$(( $$(date +%s) - start )) s $$verdict" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
-.PHONY: signoff signoff-fpa signoff-eco check-final check-eco-final
+.PHONY: signoff signoff-fpa signoff-eco signoff-eco-layout signoff-eco-checks check-final check-eco-final
 
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS); rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,$(MAKE) finish,fpa_layout)
-	$(MAKE) -j2 signoff-fpa signoff-eco
+	$(MAKE) signoff-eco-layout
+	$(MAKE) -j2 signoff-fpa signoff-eco-checks
 	@echo "SIGN-OFF STEPS"; cat $(SIGNOFF_SUMMARY)
 	@awk '$$2 != 0 {failed = 1} END {exit failed}' $(SIGNOFF_SUMMARY)
 
@@ -181,8 +184,14 @@ signoff-fpa:
 	$(call signoff_step,$(SIGNOFF) run signoff/fpa.toml -j $(SIGNOFF_JOBS) $(RECORD),fpa_signoff)
 
 signoff-eco:
+	$(MAKE) signoff-eco-layout
+	$(MAKE) signoff-eco-checks
+
+signoff-eco-layout:
 	$(call signoff_step,$(MAKE) check-kit-update,kit_update)
 	$(call signoff_step,$(MAKE) eco-netlist eco-capacitance eco-finish,fpa_eco_layout)
+
+signoff-eco-checks:
 	$(call signoff_step,$(MAKE) eco-views,fpa_eco_views)
 	$(call signoff_step,$(MAKE) check-eco check-eco-selftest,fpa_eco_check)
 	$(call signoff_step,$(MAKE) check-eco-final,fpa_eco_layout_checks)

@@ -154,7 +154,10 @@ report_worst_paths eco_global_route 20
 # On a routed block the router can stop with DRT-1231 (a pin without access point) on nets that
 # were not touched. Every signal net is then routed again from its guides.
 # One incremental pass routes the nets without wires, and the repair passes follow
-# (flow/drt_steps.tcl).
+# (flow/drt_steps.tcl). The router takes the detailed-routing thread count, because make runs
+# it alone. On eight threads the third run's ECO took 83 minutes for its incremental pass, which
+# left 13,042 violations, and about two hours for its first repair pass.
+set_thread_count $::env(ROUTE_THREADS)
 if {[catch {route_repair_passes $flow_dir/reports/5_route.drc} message]} {
   puts "ECO route: $message"
   puts "ECO route: routing every signal net again"
