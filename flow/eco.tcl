@@ -155,8 +155,8 @@ report_worst_paths eco_global_route 20
 # were not touched. Every signal net is then routed again from its guides.
 # One incremental pass routes the nets without wires, and the repair passes follow
 # (flow/drt_steps.tcl). The router takes the detailed-routing thread count, because make runs
-# it alone. On eight threads the third run's ECO took 83 minutes for its incremental pass, which
-# left 13,042 violations, and about two hours for its first repair pass.
+# it alone. On eight threads the route of the release layout took 4 h 40 min, of which 83 minutes
+# went to the incremental pass (13,042 violations) and 118 to the first repair pass (5,452).
 set_thread_count $::env(ROUTE_THREADS)
 if {[catch {route_repair_passes $flow_dir/reports/5_route.drc} message]} {
   puts "ECO route: $message"

@@ -28,14 +28,19 @@ proc replace_banned_cells {list_path} {
 }
 
 proc replace_with_pair {inst vt handle} {
-  global banned_replacements
+  global banned_replacements banned_slvt
   set db [ord::get_db]
   set block [ord::get_db_block]
   set name [$inst getName]
   set old_master [$inst getMaster]
   lassign [dict get $banned_replacements [regsub {_ASAP7_75t_.*} [$old_master getName] {}]] gate_cell inverter_cell
   set gate_master [$db findMaster ${gate_cell}_ASAP7_75t_$vt]
-  set inverter_master [$db findMaster ${inverter_cell}_ASAP7_75t_$vt]
+  # The update bans the SLVT INVx1 too, so an SLVT gate takes the LVT inverter.
+  set inverter_vt $vt
+  if {$vt eq "SL" && $inverter_cell in $banned_slvt} {
+    set inverter_vt L
+  }
+  set inverter_master [$db findMaster ${inverter_cell}_ASAP7_75t_$inverter_vt]
 
   set nets {}
   foreach iterm [$inst getITerms] {
