@@ -68,10 +68,20 @@ The router's incremental pass for those nets took 83 minutes on eight threads (2
    Short                0    508     21    934      9    897      2    232      0     96      0      2
    eolKeepOut           0    384      0    390      0    623      0    111      0     27      0      6
 
-The ECO stage had not ended when the session closed, and the run was stopped in its second repair pass, so no routed ECO database, GDS or `signoff run signoff/fpa_eco.toml` came from it. The 7,534 nets whose wires were destroyed follow from the replacements themselves (each banned gate becomes two cells, and only new and resized cells may move), so the reroute cannot be made much smaller without another replacement.
+The repair passes then converged: 36 violations after the second (54 minutes), 2 after the third and the fourth, and none after the fifth. The ECO stage took 17,228 s in all (4 h 47 min, 27.8 GB peak), of which the route was 4 h 40 min.
+
+The next stage, which reads the routed layout back from DEF onto the updated kit's LEF, stopped at once:
+
+.. code-block:: text
+
+   [WARNING ODB-0092] error: unknown library cell referenced (INVx1_ASAP7_75t_SL) for instance (_084299__eco_inv)
+   [ERROR ODB-0421] DEF parser returns an error!
+
+Timing repair in the frozen flow had turned one of the banned gates, `_084299_` (OAI22x1), into SLVT, and the replacement gave it an inverter of its own Vt, which the update bans. The frozen layout holds 1,513 banned gates in LVT and RVT and this one in SLVT. Since commit 19f23c8 an SLVT gate takes the LVT inverter. The ECO stage has to run again, so no routed ECO database, GDS or `signoff run signoff/fpa_eco.toml` came from this run.
 
 Changes after this run
 ----------------------
 
-- The ECO's detailed routing now takes fourteen threads, and `make signoff` builds the ECO's layout alone before the two levels' checks run side by side (commit 86aa9e8). On eight threads this run's route would have needed well over four hours.
+- An SLVT banned gate's replacement takes the LVT inverter (commit 19f23c8).
+- The ECO's detailed routing now takes fourteen threads, and `make signoff` builds the ECO's layout alone before the two levels' checks run side by side (commit 7f12a6c).
 - The routed-hold stage also mends setup misses at SS by faster Vt twins (commit 6ce3f57), so the ECO level has a way to close a few picoseconds of setup without new wires. On a copy of the third run's routed `fpa` with a 12 ps test margin it swapped one AND2 from RVT to LVT and took setup at SS from +10.0 to +13.5 ps, with hold unchanged. With the committed margin of 0 ps, on the same copy, it swapped only the three delay cells that the hold rounds take, as before, and left setup at +10.0 ps.

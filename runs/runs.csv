@@ -48,3 +48,4 @@ release-4-eco,2026-12-22,9454d9c,eco_replaced (estimate),68996,9510.7,56.75,53.6
 release-4-eco,2026-12-22,9454d9c,eco_global_route (estimate after repair),69036,9515.3,56.77,53.63,0.0151,0.0,0.0050,,
 release-4-eco,2026-12-22,9454d9c,eco route (incremental pass),69036,9515.3,56.77,53.63,,,,,13042
 release-4-eco,2026-12-22,9454d9c,eco route (first repair pass),69036,9515.3,56.77,53.63,,,,,5452
+release-4-eco,2026-12-22,9454d9c,eco route (fifth repair pass; read-back failed on one banned SLVT inverter),69036,9515.3,56.77,53.63,,,,,0

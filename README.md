@@ -10,7 +10,7 @@ The RTL was frozen at commit a4afbcb, and the outline with it: die 177.822 x 133
 
 The release layout is routed. In the third release run (record "Third release run"), the whole `signoff run signoff/fpa.toml` passed 22 checks, LVS, DRC, equivalence, `rtl`, IR, clocks and electrical among them, and missed only hold at FF, by 2.8 ps on three scan inputs. A stage on the routed database now mends such misses without touching a wire (`flow/route_eco.tcl`), and on the fourth release build, which is the third run's routed database taken through that stage, `signoff`'s slack check passed: setup +10.0 ps at SS, hold +1.5 ps at FF. The whole `signoff run signoff/fpa.toml` on that build ended SIGNOFF PASS, with 27 checks passed (record "Third release run", section "Whole sign-off of the fourth release build"): `fpa` is signed off on the installed kit.
 
-`make signoff RECORD=--record` then ran on the fourth release build at commit 9454d9c (record "make signoff on the fourth release build"). It filled and streamed `fpa` again, and its whole `signoff run signoff/fpa.toml` ended SIGNOFF PASS again, with 27 checks passed and the same figures. Its ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, but its detailed route, on eight threads, had not ended when the session closed: the incremental pass left 13,042 violations after 83 minutes and the first repair pass 5,452 after 118 more, mostly shorts on M2 to M5. The ECO now routes alone on fourteen threads, and has to run again from its replacement stage.
+`make signoff RECORD=--record` then ran on the fourth release build at commit 9454d9c (record "make signoff on the fourth release build"). It filled and streamed `fpa` again, and its whole `signoff run signoff/fpa.toml` ended SIGNOFF PASS again, with 27 checks passed and the same figures. Its ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its detailed route on eight threads ended with no violation after 4 h 40 min (13,042 violations after the incremental pass, then 5,452, 36, 2, 2 and 0). The routed layout could not be read back on the updated LEF, however, because one banned gate that timing repair had made SLVT got an SLVT INVx1, which the update also bans. That is mended, and the ECO, now routed alone on fourteen threads, has to run again from its replacement stage.
 
 Closed:
 
@@ -25,7 +25,7 @@ Closed:
 
 Open:
 
-- the `fpa_eco` level. On the fourth release build the ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its estimate after repair read setup +15.1 ps at SS and hold +5.0 ps at FF. The capacitance update alone took setup at SS from +10.0 to -17.9 ps on that layout. Its detailed route converged slowly (13,042 violations after the incremental pass, 5,452 after the first repair pass, on eight threads) and had not ended at this commit, so its fill, views, own check and `signoff run signoff/fpa_eco.toml` have not run,
+- the `fpa_eco` level. On the fourth release build the ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its estimate after repair read setup +15.1 ps at SS and hold +5.0 ps at FF. The capacitance update alone took setup at SS from +10.0 to -17.9 ps on that layout. Its detailed route ended clean after 4 h 40 min on eight threads, but one replacement inverter was a banned SLVT cell, so the routed layout could not be read back on the updated LEF. With that mended, the ECO has to run again, and its fill, views, own check and `signoff run signoff/fpa_eco.toml` have not run,
 - the IR margin on VSS is thin (2.40% against 2.5%),
 - the size: 67,482 placed instances in the routed block, 35% over the planned 50,000 even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`).
 
@@ -49,7 +49,7 @@ The function figures come from `make ci` on a clean checkout of commit 916276f (
 | clock slew, port skew | 60 ps at TT, 55.6 ps | 51.6 ps, 28.3 ps at SS | release run 3 |
 | DRC, LVS, GDS | clean | DRC clean on 51 of 252 windows, LVS pass (no short, no open), GDS streamed | release run 3 |
 | power | no limit; the IR target takes each SRAM at 3 mW | 91.6 mW at TT on `test=workload`, of which 79.7 mW counted in the regfile macros | release run 3 |
-| ECO | no banned cell, at most 3% changed | all 1,514 banned instances replaced and 0.47% changed, before its detailed route; capacitance alone -27.9 ps setup at SS | release run 3 and `make signoff` on the fourth build (ECO route not finished) |
+| ECO | no banned cell, at most 3% changed | all 1,514 banned instances replaced and 0.47% changed, routed with no violation, but one inverter was a banned SLVT cell (mended, to run again); capacitance alone -27.9 ps setup at SS | release run 3 and `make signoff` on the fourth build |
 
 ## Using the repository
 
