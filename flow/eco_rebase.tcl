@@ -8,6 +8,14 @@ source flow/fpa/eco.tcl
 set tech_dir $kit_tech_dir
 read_technology
 read_def $eco_dir/5_eco.def
+
+# DEF has only FIXED, which reads back as FIRM, so the macros are locked again as in the frozen
+# database.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
