@@ -79,6 +79,27 @@ The next stage, which reads the routed layout back from DEF onto the updated kit
 
 Timing repair in the frozen flow had turned one of the banned gates, `_084299_` (OAI22x1), into SLVT, and the replacement gave it an inverter of its own Vt, which the update bans. The frozen layout holds 1,513 banned gates in LVT and RVT and this one in SLVT. Since commit 19f23c8 an SLVT gate takes the LVT inverter. The ECO stage has to run again, so no routed ECO database, GDS or `signoff run signoff/fpa_eco.toml` came from this run.
 
+A hand-mended copy
+------------------
+
+To see what the ECO's routed layout needs before it runs again, the one banned inverter was renamed to its LVT twin (same outline and pins) in a copy of `5_eco.def` by hand, and `make eco-finish` went on from it at commit 6ce3f57. This layout is not what the committed flow builds, and no sign-off counts from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - extraction of the routed ECO (updated rules)
+     - setup -36.7 ps at SS, hold +11.1 ps at SS and +3.0 ps at FF
+   * - routed timing stage
+     - no hold miss; setup misses in 200, 111 and 41 endpoints over three rounds, 292 cells swapped to their faster twins; setup +0.4 ps at SS, hold +11.1 ps at SS and +3.0 ps at FF
+   * - `signoff run signoff/fpa_eco.toml --only slack`
+     - passed, 36 of 36 items in 288 s: setup +0.37 ps, hold +3.0 ps
+   * - our ECO check
+     - no banned instance (1,514 before), 611 of 67,492 instances changed beyond the replacements (0.91%, 571 resized), grid and capacitance-only figures passed; "macros unchanged" failed, because the read-back from DEF had left the macros FIRM where the frozen database has them LOCKED (positions and orientations equal)
+
+Before routing, the ECO's repair saw setup at +15.1 ps, but the rerouted nets had no parasitics in that session (the repair reports EST-0027 and falls back to wire-load models), and the extraction of the routed layout read 51.8 ps less. The routed timing stage, added after the third run, closed that without new wires. The read-back now locks the macros again (commit eefef53).
+
 Changes after this run
 ----------------------
 

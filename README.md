@@ -10,7 +10,7 @@ The RTL was frozen at commit a4afbcb, and the outline with it: die 177.822 x 133
 
 The release layout is routed. In the third release run (record "Third release run"), the whole `signoff run signoff/fpa.toml` passed 22 checks, LVS, DRC, equivalence, `rtl`, IR, clocks and electrical among them, and missed only hold at FF, by 2.8 ps on three scan inputs. A stage on the routed database now mends such misses without touching a wire (`flow/route_eco.tcl`), and on the fourth release build, which is the third run's routed database taken through that stage, `signoff`'s slack check passed: setup +10.0 ps at SS, hold +1.5 ps at FF. The whole `signoff run signoff/fpa.toml` on that build ended SIGNOFF PASS, with 27 checks passed (record "Third release run", section "Whole sign-off of the fourth release build"): `fpa` is signed off on the installed kit.
 
-`make signoff RECORD=--record` then ran on the fourth release build at commit 9454d9c (record "make signoff on the fourth release build"). It filled and streamed `fpa` again, and its whole `signoff run signoff/fpa.toml` ended SIGNOFF PASS again, with 27 checks passed and the same figures. Its ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its detailed route on eight threads ended with no violation after 4 h 40 min (13,042 violations after the incremental pass, then 5,452, 36, 2, 2 and 0). The routed layout could not be read back on the updated LEF, however, because one banned gate that timing repair had made SLVT got an SLVT INVx1, which the update also bans. That is mended, and the ECO, now routed alone on fourteen threads, has to run again from its replacement stage.
+`make signoff RECORD=--record` then ran on the fourth release build at commit 9454d9c (record "make signoff on the fourth release build"). It filled and streamed `fpa` again, and its whole `signoff run signoff/fpa.toml` ended SIGNOFF PASS again, with 27 checks passed and the same figures. Its ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its detailed route on eight threads ended with no violation after 4 h 40 min (13,042 violations after the incremental pass, then 5,452, 36, 2, 2 and 0). The routed layout could not be read back on the updated LEF, however, because one banned gate that timing repair had made SLVT got an SLVT INVx1, which the update also bans. That is mended, and the ECO, now routed alone on fourteen threads, has to run again from its replacement stage. On a copy with that one inverter renamed to its LVT twin by hand, extraction read setup -36.7 ps at SS, the routed timing stage swapped 292 cells to faster twins, and `signoff`'s slack check alone passed (setup +0.37 ps, hold +3.0 ps); no sign-off counts from that copy.
 
 Closed:
 
