@@ -125,7 +125,8 @@ define eco_expect_failure
 endef
 
 define eco_plant
-	$(OPENROAD_PYTHON) scripts/plant_eco_fault.py $(ECO_ODB) $(ECO_SELFTEST_DIR)/$(1).odb $(1) $(ECO_REPLACEMENTS)
+	$(OPENROAD_PYTHON) scripts/plant_eco_fault.py $(ECO_ODB) $(ECO_SELFTEST_DIR)/$(1).odb $(1) $(ECO_REPLACEMENTS) \
+	  $(INSTALLED_LEF_DIR)
 	$(call eco_expect_failure,$(1),--eco $(ECO_SELFTEST_DIR)/$(1).odb \
 	  --replacements $(ECO_REPLACEMENTS) --capacitance $(ECO_CAPACITANCE),$(2))
 endef
