@@ -66,4 +66,4 @@ Inside the block, hold at FF has 1.5 ps to spare on the fourth release build (`s
 Kit-update ECO
 --------------
 
-The frozen synthesized netlist holds 1,514 instances of the cells that the kit update bans (AOI211x1, AOI221x1, AOI22x1 and OAI22x1, in LVT and RVT). In the routed layout, timing repair had turned one OAI22x1 into SLVT, and its replacement takes the LVT inverter, because the update also bans the SLVT INVx1. The netlist before the synthesis change of commit d795e07 held 1,559, and its globally routed database of the second release run held the same 1,559, so the stages after synthesis add none. The ECO replaces each by its AND-OR or OR-AND twin and an inverter, so it leaves no banned instance, and it changes at most 3% of the other instances. `make check-eco` reports the banned-instance count before and after, the changed share, and the worst-slack change that the capacitance update alone causes on the frozen layout. In the third release run (record "Third release run"), the capacitance update alone took setup at SS from +10.0 ps to -17.9 ps (27.9 ps worse) and hold at FF from -2.8 ps to -4.1 ps on the routed `fpa`, and the ECO stage replaced all 1,514 banned instances with 0.47% of the other cells changed, to an estimate of +15.1 ps setup at SS and +5.0 ps hold at FF before its detailed route. On the layout of the fourth release build, which differs from the third run's only by three delay cells on their slower twins, `make signoff` found the capacitance update alone to take setup at SS from +10.0 ps to -17.9 ps and hold at FF from +1.5 ps to +2.3 ps, and the ECO stage made the same replacements and changes to the same estimate (record "make signoff on the fourth release build"), and its detailed route ended with no violation after 4 h 40 min on eight threads, but the routed layout could not be read back on the updated LEF, because that SLVT gate had been given an SLVT INVx1 (mended since). Its routed, signed-off figures are still to come. On the development layout (record "First whole sign-off run on a routed layout"), the capacitance update alone took setup at SS from -17.5 ps to -47.9 ps (30.4 ps worse) and hold at FF from -0.9 ps to -1.6 ps, so the ECO's repair has about 30 ps of setup to recover on top of the replacements. On a copy of a globally routed database, the ECO changed 1.46% of the cells beyond the replacements and ended at +2.7 ps setup at SS.
+The frozen synthesized netlist holds 1,514 instances of the cells that the kit update bans (AOI211x1, AOI221x1, AOI22x1 and OAI22x1, in LVT and RVT). In the routed layout, timing repair had turned one OAI22x1 into SLVT, and its replacement takes the LVT inverter, because the update also bans the SLVT INVx1. The netlist before the synthesis change of commit d795e07 held 1,559, and its globally routed database of the second release run held the same 1,559, so the stages after synthesis add none. The ECO replaces each by its AND-OR or OR-AND twin and an inverter, so it leaves no banned instance, and it changes at most 3% of the other instances. `make check-eco` reports the banned-instance count before and after, the changed share, and the worst-slack change that the capacitance update alone causes on the frozen layout. In the third release run (record "Third release run"), the capacitance update alone took setup at SS from +10.0 ps to -17.9 ps (27.9 ps worse) and hold at FF from -2.8 ps to -4.1 ps on the routed `fpa`, and the ECO stage replaced all 1,514 banned instances with 0.47% of the other cells changed, to an estimate of +15.1 ps setup at SS and +5.0 ps hold at FF before its detailed route. On the layout of the fourth release build, which differs from the third run's only by three delay cells on their slower twins, `make signoff` found the capacitance update alone to take setup at SS from +10.0 ps to -17.9 ps and hold at FF from +1.5 ps to +2.3 ps, and the ECO stage made the same replacements and changes to the same estimate (record "make signoff on the fourth release build"), and its detailed route ended with no violation after 4 h 40 min on eight threads, but the routed layout could not be read back on the updated LEF, because that SLVT gate had been given an SLVT INVx1 (mended since). Run again with that mended, at commit bd6ef7c (record "The ECO of the fourth release build, run again"), the ECO made the same replacements and changes and routed with no violation in 2 h 58 min on fourteen threads. Extraction of the routed ECO read setup -36.7 ps at SS, 51.8 ps less than the estimate, whose session had no parasitics for the rerouted nets; the routed timing stage then swapped 292 cells to faster Vt twins without new wires, so that 0.90% of the other instances had changed in all. The whole `signoff run signoff/fpa_eco.toml` ended SIGNOFF PASS with setup +0.37 ps at SS and hold +3.0 ps at FF, and the `fpa_eco` views were written from that layout. The setup margin at SS is thin: a top that reads `fpa_eco` at SS should not expect more than that from its paths inside the block. On the development layout (record "First whole sign-off run on a routed layout"), the capacitance update alone took setup at SS from -17.5 ps to -47.9 ps (30.4 ps worse) and hold at FF from -0.9 ps to -1.6 ps, so the ECO's repair has about 30 ps of setup to recover on top of the replacements. On a copy of a globally routed database, the ECO changed 1.46% of the cells beyond the replacements and ended at +2.7 ps setup at SS.

@@ -49,3 +49,8 @@ release-4-eco,2026-12-22,9454d9c,eco_global_route (estimate after repair),69036,
 release-4-eco,2026-12-22,9454d9c,eco route (incremental pass),69036,9515.3,56.77,53.63,,,,,13042
 release-4-eco,2026-12-22,9454d9c,eco route (first repair pass),69036,9515.3,56.77,53.63,,,,,5452
 release-4-eco,2026-12-22,9454d9c,eco route (fifth repair pass; read-back failed on one banned SLVT inverter),69036,9515.3,56.77,53.63,,,,,0
+release-4-eco-2,2026-12-22,bd6ef7c,eco route (incremental pass),69036,9515.3,56.77,53.63,,,,,13042
+release-4-eco-2,2026-12-22,bd6ef7c,eco route (fifth repair pass),69036,9515.3,56.77,53.63,,,,,0
+release-4-eco-2,2026-12-22,bd6ef7c,route_extract (extracted ECO),69036,9515.3,56.77,53.63,-0.0367,-2.0943,0.0030,,0
+release-4-eco-2,2026-12-22,bd6ef7c,route_eco (routed timing stage),69036,9515.3,56.77,53.63,0.0004,0.0,0.0030,,0
+release-4-eco-2,2026-12-22,bd6ef7c,final (signoff),69036,9515.3,56.77,53.63,0.000369,0.0,0.003023,,0

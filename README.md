@@ -6,11 +6,13 @@
 
 ## Status
 
-The RTL was frozen at commit a4afbcb, and the outline with it: die 177.822 x 133.380 um (23,718 um2), core 173.502 x 129.060 um (22,392 um2), 4:3, sized at 52% of the core less the keep-out. From now on an RTL change needs a reason from a report, a review or a failing test. Synthesis changed after the freeze (commit d795e07), with the RTL as it was, so that the flops of `u_persist.slot_state` keep the RTL's names, and the floorplan now sets the frozen outline instead of deriving it. Only a whole `signoff` run that ends SIGNOFF PASS counts as sign-off; `fpa` has two, `fpa_eco` none yet.
+The RTL was frozen at commit a4afbcb, and the outline with it: die 177.822 x 133.380 um (23,718 um2), core 173.502 x 129.060 um (22,392 um2), 4:3, sized at 52% of the core less the keep-out. From now on an RTL change needs a reason from a report, a review or a failing test. Synthesis changed after the freeze (commit d795e07), with the RTL as it was, so that the flops of `u_persist.slot_state` keep the RTL's names, and the floorplan now sets the frozen outline instead of deriving it. Only a whole `signoff` run that ends SIGNOFF PASS counts as sign-off; `fpa` has two, and `fpa_eco` one.
 
 The release layout is routed. In the third release run (record "Third release run"), the whole `signoff run signoff/fpa.toml` passed 22 checks, LVS, DRC, equivalence, `rtl`, IR, clocks and electrical among them, and missed only hold at FF, by 2.8 ps on three scan inputs. A stage on the routed database now mends such misses without touching a wire (`flow/route_eco.tcl`), and on the fourth release build, which is the third run's routed database taken through that stage, `signoff`'s slack check passed: setup +10.0 ps at SS, hold +1.5 ps at FF. The whole `signoff run signoff/fpa.toml` on that build ended SIGNOFF PASS, with 27 checks passed (record "Third release run", section "Whole sign-off of the fourth release build"): `fpa` is signed off on the installed kit.
 
-`make signoff RECORD=--record` then ran on the fourth release build at commit 9454d9c (record "make signoff on the fourth release build"). It filled and streamed `fpa` again, and its whole `signoff run signoff/fpa.toml` ended SIGNOFF PASS again, with 27 checks passed and the same figures. Its ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its detailed route on eight threads ended with no violation after 4 h 40 min (13,042 violations after the incremental pass, then 5,452, 36, 2, 2 and 0). The routed layout could not be read back on the updated LEF, however, because one banned gate that timing repair had made SLVT got an SLVT INVx1, which the update also bans. That is mended, and the ECO, now routed alone on fourteen threads, has to run again from its replacement stage. On a copy with that one inverter renamed to its LVT twin by hand, extraction read setup -36.7 ps at SS, the routed timing stage swapped 292 cells to faster twins, and `signoff`'s slack check alone passed (setup +0.37 ps, hold +3.0 ps); no sign-off counts from that copy.
+`make signoff RECORD=--record` then ran on the fourth release build at commit 9454d9c (record "make signoff on the fourth release build"). It filled and streamed `fpa` again, and its whole `signoff run signoff/fpa.toml` ended SIGNOFF PASS again, with 27 checks passed and the same figures. Its ECO routed clean, but the routed layout could not be read back on the updated LEF, because one banned gate that timing repair had made SLVT got an SLVT INVx1, which the update also bans.
+
+With that mended, the ECO ran again on the same build at commit bd6ef7c (`make signoff-eco-layout`, then `make signoff-eco-checks`; record "The ECO of the fourth release build, run again"). It replaced all 1,514 banned instances with 0.47% of the other cells changed, and its detailed route on fourteen threads ended with no violation after 2 h 58 min. Extraction of the routed ECO read setup -36.7 ps at SS, and the routed timing stage swapped 292 cells to their faster Vt twins without new wires. The whole `signoff run signoff/fpa_eco.toml` then ended SIGNOFF PASS, with 28 checks passed: setup +0.37 ps at SS, hold +3.0 ps at FF. `fpa_eco` is signed off on the updated kit. Our ECO check passed (0.90% of the instances changed beyond the replacements, the routed timing stage's swaps counted), and its self-test caught every planted fault once commit d675263 let it plant a banned master that the updated LEF lacks.
 
 Closed:
 
@@ -21,27 +23,28 @@ Closed:
 - the floorplan check (outline as fixed, utilization, keep-out, pin sides, macro orientation, scan flops, routing layers, SLVT share), on the placed and on the routed block, but for the instance count,
 - scan stitching into nine chains and the scan shift simulation through each of them on the routed netlist (which fails on a broken chain), clock trees with hold repaired at both corners, global routing with no overflow, and detailed routing with no violation,
 - in the third release run's whole `signoff`: size, placement, structure, design, grid, equiv, crossings, LVS, bench, parasitics, electrical, corners, macros, power (91.6 mW at TT), coverage, constraints, exceptions, clocks, SDC, IR drop (1.96% on VDD, 2.40% on VSS), routing, gate-level simulation, DRC (51 of the die's 252 windows, no violation), `rtl` and mutants, and
-- the whole `signoff` of `fpa` on the fourth release build: SIGNOFF PASS, setup and hold at every corner in both modes included, twice, the second time in `make signoff` at commit 9454d9c.
+- the whole `signoff` of `fpa` on the fourth release build: SIGNOFF PASS, setup and hold at every corner in both modes included, twice, the second time in `make signoff` at commit 9454d9c, and
+- the `fpa_eco` level: the ECO on the fourth release build, our ECO check and its self-test, the floorplan check on the routed ECO but for the instance count, its views, and its whole `signoff`: SIGNOFF PASS with 28 checks passed at commit bd6ef7c.
 
 Open:
 
-- the `fpa_eco` level. On the fourth release build the ECO replaced all 1,514 banned instances with 0.47% of the cells changed beyond them, and its estimate after repair read setup +15.1 ps at SS and hold +5.0 ps at FF. The capacitance update alone took setup at SS from +10.0 to -17.9 ps on that layout. Its detailed route ended clean after 4 h 40 min on eight threads, but one replacement inverter was a banned SLVT cell, so the routed layout could not be read back on the updated LEF. With that mended, the ECO has to run again, and its fill, views, own check and `signoff run signoff/fpa_eco.toml` have not run,
+- the setup margin of `fpa_eco` at SS is thin (+0.37 ps), since the routed timing stage mends setup only to 0 ps,
 - the IR margin on VSS is thin (2.40% against 2.5%),
-- the size: 67,482 placed instances in the routed block, 35% over the planned 50,000 even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`).
+- the size: 67,482 placed instances in the routed block (69,036 after the ECO), 35% over the planned 50,000 even at the smallest accepted `TOKENS` (see the specification's Size section and `signoff/pending`).
 
 ## Targets and results
 
-The function figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f") and from the third release run's whole `signoff`. The layout figures come from the third release run, a clean checkout of commit 0c06ccc placed and routed globally, then brought to commit 1123add for detailed routing, fill and `signoff run signoff/fpa.toml -j 6 --record` (record "Third release run"). Where the table names the fourth build, they come from the fourth release build, which took that run's routed database through the routed-hold stage of commit 5053ce4, and whose `make signoff RECORD=--record` at commit 9454d9c wrote `runs/signoff.csv` (record "make signoff on the fourth release build").
+The function figures come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f") and from the third release run's whole `signoff`. The layout figures come from the third release run, a clean checkout of commit 0c06ccc placed and routed globally, then brought to commit 1123add for detailed routing, fill and `signoff run signoff/fpa.toml -j 6 --record` (record "Third release run"). Where the table names the fourth build, they come from the fourth release build, which took that run's routed database through the routed-hold stage of commit 5053ce4, and whose `make signoff RECORD=--record` at commit 9454d9c wrote the `fpa` rows of `runs/signoff.csv` (record "make signoff on the fourth release build"). Where the table names the ECO, they come from `make signoff-eco-layout` and `make signoff-eco-checks RECORD=--record` on that build at commit bd6ef7c, which wrote the `fpa_eco` rows (record "The ECO of the fourth release build, run again").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | throughput | 1,000 verdicts per 1,000 cycles | 1,000 | bench `test=workload` |
 | verdict latency | at most 5 cycles | 4 cycles, every request | every bench run |
-| setup at SS | WNS 0 | +32.9 ps placed; -16.3 ps at global route; +10.0 ps routed and extracted (`signoff`) | release run 3; fourth build |
-| hold at SS and FF | WNS 0 | +12.3 ps at SS; -2.8 ps at FF before the routed-hold stage, +1.5 ps after it (`signoff`) | release run 3; fourth build |
-| placed instances | about 50,000 | 61,386 placed, 67,482 routed (taps, fill and macros aside) | release run 3 |
+| setup at SS | WNS 0 | +32.9 ps placed; -16.3 ps at global route; +10.0 ps routed and extracted (`signoff`); `fpa_eco` +0.37 ps (`signoff`) | release run 3; fourth build; ECO |
+| hold at SS and FF | WNS 0 | +12.3 ps at SS; -2.8 ps at FF before the routed-hold stage, +1.5 ps after it (`signoff`); `fpa_eco` +11.1 ps at SS, +3.0 ps at FF (`signoff`) | release run 3; fourth build; ECO |
+| placed instances | about 50,000 | 61,386 placed, 67,482 routed (taps, fill and macros aside); `fpa_eco` 69,036 | release run 3; ECO |
 | starting utilization | 52% | 52.01% at floorplan, 52.58% placed (core less keep-out), 53.38% routed of the whole core | release run 3 |
-| SLVT share | at most 35% | 1.13% (762 cells) routed | release run 3 |
+| SLVT share | at most 35% | 1.13% (762 cells) routed; `fpa_eco` 1.57% (1,086 cells) | release run 3; ECO |
 | port budgets, exceptions, taps | locked limits | PASS (early sign-off; `constrained`, `exceptions` and `sdc` in the whole run) | CI 916276f; release run 3 |
 | line and branch coverage | 90% | 99.3% and 98.3% | release run 3 |
 | mutants caught | 85% and 70% | 27 of 30, 19 of 20 in control | release run 3 |
@@ -49,7 +52,7 @@ The function figures come from `make ci` on a clean checkout of commit 916276f (
 | clock slew, port skew | 60 ps at TT, 55.6 ps | 51.6 ps, 28.3 ps at SS | release run 3 |
 | DRC, LVS, GDS | clean | DRC clean on 51 of 252 windows, LVS pass (no short, no open), GDS streamed | release run 3 |
 | power | no limit; the IR target takes each SRAM at 3 mW | 91.6 mW at TT on `test=workload`, of which 79.7 mW counted in the regfile macros | release run 3 |
-| ECO | no banned cell, at most 3% changed | all 1,514 banned instances replaced and 0.47% changed, routed with no violation, but one inverter was a banned SLVT cell (mended, to run again); capacitance alone -27.9 ps setup at SS | release run 3 and `make signoff` on the fourth build |
+| ECO | no banned cell, at most 3% changed | no banned instance (1,514 replaced), 0.90% changed beyond the replacements, routed with no violation, SIGNOFF PASS; capacitance alone -27.9 ps setup at SS | ECO |
 
 ## Using the repository
 
