@@ -61,8 +61,16 @@ $(TECH_DIR)/setup.done: $(TECH_DIR)/setup.inputs
 # SYNTHESIS
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/synth.inputs: $(TECH_DIR)/setup.done FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL) flow/synth.tcl flow/fpa/setup.tcl $(TECH_DIR)/manifest.txt)
+# Synthesis reads only the top and the RTL files of the design file, so the bench's entries
+# there do not start a new layout.
+$(FLOW_DIR)/synth.design: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc")}))' \
+	  $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(FLOW_DIR)/synth.inputs: $(TECH_DIR)/setup.done $(FLOW_DIR)/synth.design FORCE
+	$(call stamp,$(FLOW_DIR)/synth.design $(RTL) flow/synth.tcl flow/fpa/setup.tcl $(TECH_DIR)/manifest.txt)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.inputs
 	@mkdir -p $(LOG_DIR)
@@ -125,7 +133,11 @@ check-floorplan-selftest: $(CHECKED_ODB)
 	$(OPENROAD_PYTHON) scripts/plant_floorplan_fault.py $< $(SELFTEST_DIR)/rotated_macro.odb rotated_macro flow/fpa/setup.tcl
 	$(call expect_failure,rotated_macro,flow/fpa/setup.tcl $(FLOW_DIR)/2_floorplan.odb $(SELFTEST_DIR)/rotated_macro.odb,^FAIL  macros upright)
 	$(OPENROAD_PYTHON) scripts/plant_floorplan_fault.py $< $(SELFTEST_DIR)/cell_in_keepout.odb cell_in_keepout flow/fpa/setup.tcl
-	$(call expect_failure,cell_in_keepout,flow/fpa/setup.tcl $(FLOW_DIR)/2_floorplan.odb $(SELFTEST_DIR)/cell_in_keepout.odb,^FAIL  monitor keep-out is empty)
+	$(call expect_failure,cell_in_keepout,flow/fpa/setup.tcl $(FLOW_DIR)/2_floorplan.odb $(SELFTEST_DIR)/cell_in_keepout.odb,^FAIL  monitor keep-out and halo free of instances)
+	$(OPENROAD_PYTHON) scripts/plant_floorplan_fault.py $< $(SELFTEST_DIR)/m2_wire_in_keepout.odb m2_wire_in_keepout flow/fpa/setup.tcl
+	$(call expect_failure,m2_wire_in_keepout,flow/fpa/setup.tcl $(FLOW_DIR)/2_floorplan.odb $(SELFTEST_DIR)/m2_wire_in_keepout.odb,^FAIL  monitor keep-out free of M1 to M3 shapes)
+	$(OPENROAD_PYTHON) scripts/plant_floorplan_fault.py $< $(SELFTEST_DIR)/grown_netlist.odb grown_netlist flow/fpa/setup.tcl
+	$(call expect_failure,grown_netlist,flow/fpa/setup.tcl $(FLOW_DIR)/2_floorplan.odb $(SELFTEST_DIR)/grown_netlist.odb,^FAIL  instances as planned)
 	sed 's/^set start_utilization .*/set start_utilization 0.60/' flow/fpa/setup.tcl > $(SELFTEST_DIR)/setup.tcl
 	$(call expect_failure,start_utilization,$(SELFTEST_DIR)/setup.tcl $(FLOW_DIR)/2_floorplan.odb $<,^FAIL  starting utilization)
 	sed 's/^set signal_layers .*/set signal_layers M2-M9/' flow/fpa/setup.tcl > $(SELFTEST_DIR)/layers.tcl

@@ -43,9 +43,10 @@ proc apply_dont_use {} {
 # STAGES
 
 proc load_stage {stage} {
-  global flow_dir
+  global flow_dir cell_padding
   read_technology
   read_db $flow_dir/$stage.odb
+  set_placement_padding -global -right $cell_padding
   read_constraints
   set_layer_parasitics
   apply_dont_use

@@ -10,14 +10,13 @@ set_thread_count $thread_count
 set ::clock_tree_built 1
 file mkdir $flow_dir/reports
 
-# The router's full passes. Its first two passes rip up and route every net, and they are most
-# of its time: 70 and 111 minutes on eight threads, with 18,526 and 2,811 violations after them
-# (record "Detailed routing with the lower layers held back"). Its third pass reroutes every net
-# too, so this stage ends after two, and the timing stage and the repair passes follow
-# (flow/route_timing.tcl, flow/detail_route_repair.tcl). The guides of global routing are kept in
-# the database.
+# The router's first pass, which routes every net. The timing stage follows on its extraction
+# (flow/route_timing.tcl), and the repair stage then starts with a second full pass, which also
+# routes the nets that the timing stage left without wires (flow/detail_route_repair.tcl). Ending
+# here after two passes, as before, cost an incremental pass of 51 minutes for 259 such nets
+# (record "Third release run"). The guides of global routing are kept in the database.
 load_stage 5_global_route
-detailed_route -droute_end_iter 1 -output_drc $flow_dir/reports/5_route_draft.drc -verbose 1
+detailed_route -droute_end_iter 0 -output_drc $flow_dir/reports/5_route_draft.drc -verbose 1
 save_stage 5_route_draft
 set handle [open $flow_dir/reports/5_route_draft.figures w]
 puts $handle "router_violations [drt::detailed_route_num_drvs]"

@@ -11,13 +11,12 @@ set ::clock_tree_built 1
 source flow/drt_steps.tcl
 file mkdir $flow_dir/reports
 
-# The router's repair passes, on the full passes' routes after the timing repair
-# (flow/route_timing.tcl). Started on a routed database, the router keeps every wire: one
-# incremental pass routes the nets that have none, which are the nets of the cells that the
-# timing repair added, resized or moved, and the repair passes then reroute around the
-# violations (flow/drt_steps.tcl).
+# The router's second full pass and its repair passes, on the first pass's routes after the
+# timing repair (flow/route_timing.tcl). The full pass rips up and routes every net, those that
+# the timing repair left without wires among them, and the repair passes then reroute around
+# the violations (flow/drt_steps.tcl).
 load_stage 5_route_timed
-set violations [route_repair_passes $flow_dir/reports/5_route.drc]
+set violations [route_repair_passes $flow_dir/reports/5_route.drc full]
 save_stage 5_route
 set handle [open $flow_dir/reports/5_route.figures w]
 puts $handle "router_violations $violations"

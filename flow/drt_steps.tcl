@@ -3,8 +3,9 @@
 # Restarted on a database that has wires, detailed_route keeps them and spends its first three
 # passes in incremental rip-up: each routes only the nets without wires, yet walks the whole die
 # at about the pace of a full pass on fpa (about six minutes a tenth, record "Second release run
-# of the frozen RTL"). Three such passes route the same nets three times. Here one incremental pass routes
-# them, and the router's own repair passes follow, from the fourth entry of its table onwards
+# of the frozen RTL"). Three such passes route the same nets three times. Here one pass routes
+# them, either incrementally or as the router's second full pass when only its first pass has
+# run, and the router's own repair passes follow, from the fourth entry of its table onwards
 # (OpenROAD 26Q2, FlexDR strategy: entries 3 to 64 with their sizes, offsets, costs and rip-up
 # modes unchanged). The passes stop at the first one that leaves no violation, as the router's
 # own loop does.
@@ -14,10 +15,12 @@
 set drt_shape 8
 set drt_marker 32
 # size offset maze_end_iter drc_cost marker_cost fixed_shape_cost marker_decay rip_up follow_guide
-# The incremental pass is the table's first entry in incremental rip-up. Its offset must be 0:
-# the first pass merges the nets' boundary pins per global-routing cell, and a negative offset
-# stops the router with an index out of range (seen on a small block).
-set drt_first_pass [list 7 0 3 $drt_shape 0 $drt_shape 0.95 3 1]
+# The first step is either the table's first entry in incremental rip-up, for the nets without
+# wires, or its second full pass, which rips up every net. Its offset must be 0: the first step
+# merges the nets' boundary pins per global-routing cell, and a negative offset stops the router
+# with an index out of range (seen on a small block).
+set drt_first_pass(incremental) [list 7 0 3 $drt_shape 0 $drt_shape 0.95 3 1]
+set drt_first_pass(full) [list 7 0 3 $drt_shape $drt_shape $drt_shape 0.95 1 1]
 set drt_repair_table {}
 foreach {size offsets maze drc marker fixed decay mode} {
   7 {0 -1 -2 -3 -4 -5 -6} 8 1 1 2 0.95 0
@@ -58,13 +61,13 @@ if {[llength $drt_repair_table] != 62} {
   error "drt_steps: the repair table has [llength $drt_repair_table] entries, not 62"
 }
 
-# Route the nets without wires once, then repair. Returns the violations left.
-proc route_repair_passes {drc_report} {
+# One incremental or full pass, then repair. Returns the violations left.
+proc route_repair_passes {drc_report first_pass} {
   global drt_first_pass drt_repair_table
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
-  drt::step_dr {*}$drt_first_pass
+  drt::step_dr {*}$drt_first_pass($first_pass)
   set pass 0
-  puts "Route repair: incremental pass, [drt::detailed_route_num_drvs] violations"
+  puts "Route repair: $first_pass pass, [drt::detailed_route_num_drvs] violations"
   foreach step $drt_repair_table {
     if {[drt::detailed_route_num_drvs] == 0} break
     incr pass

@@ -17,6 +17,7 @@ set flow_dir $eco_dir
 set tech_dir $kit_tech_dir
 read_technology
 read_db $frozen_dir/final.odb
+set_placement_padding -global -right $cell_padding
 read_constraints
 set_layer_parasitics
 apply_dont_use
@@ -158,7 +159,7 @@ report_worst_paths eco_global_route 20
 # it alone. On eight threads the route of the release layout took 4 h 40 min, of which 83 minutes
 # went to the incremental pass (13,042 violations) and 118 to the first repair pass (5,452).
 set_thread_count $::env(ROUTE_THREADS)
-if {[catch {route_repair_passes $flow_dir/reports/5_route.drc} message]} {
+if {[catch {route_repair_passes $flow_dir/reports/5_route.drc incremental} message]} {
   puts "ECO route: $message"
   puts "ECO route: routing every signal net again"
   foreach net [$block getNets] {

@@ -21,9 +21,9 @@ file mkdir $flow_dir/reports
 # both corners. The ECO level runs this stage too, and the kit update bans some SLVT cells,
 # whose masters are missing from its LEF, so those cells keep their Vt. Make runs
 # flow/extract.tcl on 5_route first.
-set routed_hold_margin 2                  ;# ps, at SS and FF
+set routed_hold_margin 5                  ;# ps, at SS and FF
 set routed_hold_setup_floor 30            ;# ps of setup at SS through a swapped cell
-set routed_setup_margin 0                 ;# ps, at SS
+set routed_setup_margin 10                ;# ps, at SS
 set routed_setup_hold_floor 7             ;# ps of hold at SS and FF through a swapped cell
 set routed_rounds 4
 

@@ -1,3 +1,4 @@
+import math
 import os
 import subprocess
 import sys
@@ -15,8 +16,17 @@ SIGNAL_TOP_LAYER = "M7"
 SUPPLY_PIN_LAYERS = {"M8", "M9"}
 FROZEN_DIE_UM = (177.822, 133.380)       # fixed at RTL freeze
 FROZEN_CORE_UM = (173.502, 129.060)
-PLANNED_INSTANCES = 50000
-SIZE_TOLERANCE = 0.10
+REQUIRED_INSTANCES = 50000
+PLANNED_PLACED = 61500                   # the specification's corrected size plan
+PLANNED_ROUTED = 67500
+SIZE_TOLERANCE = 0.05
+
+# Monitor keep-out by the requirement, as fractions of the die: width and height, then its centre
+# from the west and south edges.
+KEEPOUT_SIZE = (0.20, 0.25)
+KEEPOUT_CENTRE = (0.35, 0.40)
+KEEPOUT_HALO_UM = 2.0
+KEEPOUT_LAYERS = ("M1", "M2", "M3")
 
 
 class Report:
@@ -71,17 +81,25 @@ def overlaps(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
 
+def covers(outer, inner):
+    return (outer.xMin() <= inner.xMin() and outer.yMin() <= inner.yMin() and outer.xMax() >= inner.xMax()
+            and outer.yMax() >= inner.yMax())
+
+
 def instance_area(block, insts):
     return sum(microns(block, i.getMaster().getWidth()) * microns(block, i.getMaster().getHeight()) for i in insts)
 
 
-def keepout_region(block, settings, halo):
-    """The keep-out, grown by a halo in um, in DBU from the settings and the core."""
-    core = block.getCoreArea()
-    west, south, east, north = (float(v) for v in settings["keepout_box"].split())
-    halo *= block.getDbUnitsPerMicron()
-    return odb.Rect(int(core.xMin() + west * core.dx() - halo), int(core.yMin() + south * core.dy() - halo),
-                    int(core.xMin() + east * core.dx() + halo), int(core.yMin() + north * core.dy() + halo))
+def keepout_region(block, halo):
+    """The monitor keep-out in die coordinates (DBU), grown by a halo in um, rounded outward."""
+    die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    half_width = KEEPOUT_SIZE[0] * die.dx() / 2 + halo * dbu
+    half_height = KEEPOUT_SIZE[1] * die.dy() / 2 + halo * dbu
+    centre_x = die.xMin() + KEEPOUT_CENTRE[0] * die.dx()
+    centre_y = die.yMin() + KEEPOUT_CENTRE[1] * die.dy()
+    return odb.Rect(math.floor(centre_x - half_width + 1e-6), math.floor(centre_y - half_height + 1e-6),
+                    math.ceil(centre_x + half_width - 1e-6), math.ceil(centre_y + half_height - 1e-6))
 
 
 def is_filler(inst):
@@ -114,6 +132,40 @@ def wire_segments(net):
             start = last or (x, y)
             yield layer, odb.Rect(min(start[0], x), min(start[1], y), max(start[0], x) + 1, max(start[1], y) + 1)
             last = (x, y)
+
+
+def wire_shapes(net):
+    """Each shape of a net's routing as (layer, box): wire segments at their width, and every
+    layer of each via."""
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                for box in odb.dbShape_getViaBoxes(shape):
+                    yield box.getTechLayer(), box
+            else:
+                yield shape.getTechLayer(), shape.getBox()
+
+
+def special_shapes(net):
+    """Each shape of a net's special wiring as (layer, box), every layer of each via included."""
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                x, y = box.getViaXY()
+                for via_box in via.getBoxes():
+                    yield via_box.getTechLayer(), odb.Rect(via_box.xMin() + x, via_box.yMin() + y,
+                                                           via_box.xMax() + x, via_box.yMax() + y)
+            else:
+                yield box.getTechLayer(), box
 
 
 def blocked_area(block):
@@ -163,8 +215,9 @@ def report_utilization(block):
 
 
 # CELL MIX AND SIZE
-# Only for the routed layout. Placed instances are cells and tie cells, without taps, fill and
-# macros. The requirements ask for about 50,000, which we take as within 10%.
+# Instances are cells and tie cells, without taps, fill and macros. The size is held to the
+# specification's corrected plan, at placement and routed, and reported against the
+# requirement's 50,000.
 
 def is_logic(inst):
     master = inst.getMaster()
@@ -179,49 +232,72 @@ def check_cells(report, block, settings):
     problems = [] if cells and share <= limit else [f"{100 * share:.2f}% of {len(cells)} cells are SLVT, over {100 * limit:.0f}%"]
     report.check("SLVT share", problems, f"{len(slvt)} of {len(cells)} cells, {100 * share:.2f}%")
 
-    excess = len(cells) / PLANNED_INSTANCES - 1
+
+def check_size(report, block, final):
+    cells = [i for i in block.getInsts() if is_logic(i)]
+    planned = PLANNED_ROUTED if final else PLANNED_PLACED
+    excess = len(cells) / planned - 1
     problems = []
     if abs(excess) > SIZE_TOLERANCE:
-        problems.append(f"{len(cells)} placed instances, {100 * excess:+.1f}% from the planned {PLANNED_INSTANCES}")
-    report.check("placed instances", problems, f"{len(cells)}, {100 * excess:+.1f}% from the planned {PLANNED_INSTANCES}")
+        problems.append(f"{len(cells)} instances, {100 * excess:+.1f}% from the planned {planned}, "
+                        f"beyond {100 * SIZE_TOLERANCE:.0f}%")
+    report.check("instances as planned", problems,
+                 f"{len(cells)}, {100 * excess:+.1f}% from the planned {planned} {'routed' if final else 'placed'}, "
+                 f"{100 * (len(cells) / REQUIRED_INSTANCES - 1):+.1f}% from the requirement's {REQUIRED_INSTANCES}")
 
 
 # KEEP-OUT
 
-def check_keepout(report, block, settings):
-    halo_region = keepout_region(block, settings, float(settings["keepout_halo"]))
-    region = keepout_region(block, settings, 0.0)
+def check_keepout(report, block):
+    halo_region = keepout_region(block, KEEPOUT_HALO_UM)
+    region = keepout_region(block, 0.0)
     problems = []
     hard = [b.getBBox() for b in block.getBlockages() if not b.isSoft()]
-    if not any(b.xMin() <= halo_region.xMin() and b.yMin() <= halo_region.yMin() and b.xMax() >= halo_region.xMax()
-               and b.yMax() >= halo_region.yMax() for b in hard):
+    if not any(covers(b, halo_region) for b in hard):
         problems.append("no hard placement blockage covers the keep-out and its halo")
-    for layer in ("M1", "M2", "M3"):
+    for layer in KEEPOUT_LAYERS:
         boxes = [o.getBBox() for o in block.getObstructions()
                  if o.getBBox().getTechLayer() is not None and o.getBBox().getTechLayer().getName() == layer]
-        if not any(b.xMin() <= region.xMin() and b.yMin() <= region.yMin() and b.xMax() >= region.xMax()
-                   and b.yMax() >= region.yMax() for b in boxes):
+        if not any(covers(b, region) for b in boxes):
             problems.append(f"no {layer} routing blockage covers the keep-out")
+    where = (f"x {microns(block, region.xMin()):.3f} to {microns(block, region.xMax()):.3f} um, "
+             f"y {microns(block, region.yMin()):.3f} to {microns(block, region.yMax()):.3f} um in die coordinates")
+    report.check("monitor keep-out blocked", problems, where)
+
+    problems = []
     for inst in block.getInsts():
-        if inst.isPlaced() and overlaps(inst.getBBox(), halo_region):
+        if overlaps(inst.getBBox(), halo_region):
             problems.append(f"instance {inst.getName()} ({inst.getMaster().getName()}) lies in the keep-out or its halo")
     for row in block.getRows():
         if overlaps(row.getBBox(), halo_region):
             problems.append(f"row {row.getName()} runs through the keep-out or its halo")
+    report.check("monitor keep-out and halo free of instances and rows", problems, f"{KEEPOUT_HALO_UM} um halo")
+
+    problems = []
+    # M1 to M3 shapes: wires and vias, special wires, pins and fill
+    def lower(layer):
+        return layer is not None and layer.getName() in KEEPOUT_LAYERS
+
+    shapes = 0
     for net in block.getNets():
-        for swire in net.getSWires():
-            for box in swire.getWires():
-                layer = box.getTechLayer()
-                if layer is not None and layer.getName() in ("M1", "M2", "M3") and overlaps(box, region):
-                    problems.append(f"{net.getName()} has a {layer.getName()} shape in the keep-out")
+        for kind, items in (("wire", wire_shapes(net)), ("special wire", special_shapes(net))):
+            for layer, box in items:
+                if not lower(layer):
+                    continue
+                shapes += 1
+                if overlaps(box, region):
+                    problems.append(f"{net.getName()} has a {layer.getName()} {kind} shape in the keep-out at "
+                                    f"({microns(block, box.xMin()):.3f}, {microns(block, box.yMin()):.3f})")
                     break
-        for layer, box in wire_segments(net):
-            if layer is not None and layer.getName() in ("M1", "M2", "M3") and overlaps(box, region):
-                problems.append(f"{net.getName()} is routed on {layer.getName()} in the keep-out")
-                break
-    report.check("monitor keep-out is empty", problems,
-                 f"{microns(block, region.dx()):.2f} x {microns(block, region.dy()):.2f} um, "
-                 f"{microns(block, halo_region.dx()):.2f} x {microns(block, halo_region.dy()):.2f} um with halo")
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if lower(box.getTechLayer()) and overlaps(box, region):
+                    problems.append(f"pin {bterm.getName()} lies in the keep-out on {box.getTechLayer().getName()}")
+    for fill in block.getFills():
+        if lower(fill.getTechLayer()) and overlaps(fill.getRect(), region):
+            problems.append(f"{fill.getTechLayer().getName()} fill lies in the keep-out")
+    report.check("monitor keep-out free of M1 to M3 shapes", problems, f"{shapes} M1 to M3 shapes of nets tested")
 
 
 # PINS
@@ -507,12 +583,13 @@ def main():
     unplaced = [f"{i.getName()} is not placed" for i in placed.getInsts() if not i.isPlaced()]
     report.check("every instance placed", unplaced)
     report_utilization(placed)
-    check_keepout(report, placed, settings)
+    check_keepout(report, placed)
     check_pins(report, placed, settings)
     check_macros(report, placed, settings)
     check_supplies(report, placed)
     check_layers(report, placed, settings)
     check_scan(report, placed)
+    check_size(report, placed, "--final" in sys.argv)
     if "--final" in sys.argv:
         check_cells(report, placed, settings)
 

@@ -12,8 +12,8 @@ def keepout_centre(block, settings_path):
                 break
         else:
             sys.exit(f"plant_floorplan_fault: no keepout_box in {settings_path}")
-    core = block.getCoreArea()
-    return (int(core.xMin() + (west + east) / 2 * core.dx()), int(core.yMin() + (south + north) / 2 * core.dy()))
+    die = block.getDieArea()
+    return (int(die.xMin() + (west + east) / 2 * die.dx()), int(die.yMin() + (south + north) / 2 * die.dy()))
 
 
 def rotate_macro(block, _settings):
@@ -29,6 +29,35 @@ def cell_in_keepout(block, settings):
     x, y = keepout_centre(block, settings)
     cell.setLocation(x, y)
     return f"{cell.getName()} moved to ({x}, {y})"
+
+
+def m2_wire_in_keepout(block, _settings):
+    """An M2 wire inside the west edge of the keep-out, placed by the requirement's figures."""
+    die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    west = die.xMin() + (0.35 - 0.10) * die.dx()
+    y = die.yMin() + 0.40 * die.dy()
+    net = odb.dbNet_create(block, "planted_m2_wire")
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(block.getTech().findLayer("M2"), "ROUTED")
+    encoder.addPoint(int(west + 0.1 * dbu), int(y))
+    encoder.addPoint(int(west + 0.9 * dbu), int(y))
+    encoder.end()
+    return f"M2 wire from x {west / dbu + 0.1:.3f} to {west / dbu + 0.9:.3f} um at y {y / dbu:.3f} um"
+
+
+def grown_netlist(block, _settings):
+    """Six per cent more cells, as buffers placed at the core's corner."""
+    master = block.getDataBase().findMaster("BUFx2_ASAP7_75t_L")
+    core = block.getCoreArea()
+    count = len(block.getInsts()) * 6 // 100
+    for index in range(count):
+        inst = odb.dbInst_create(block, master, f"planted_buffer_{index}")
+        inst.setLocation(core.xMin(), core.yMin())
+        inst.setPlacementStatus("PLACED")
+    return f"{count} buffers added"
 
 
 def slvt_cells(block, _settings):
@@ -53,7 +82,8 @@ def die_grown(block, _settings):
     return "die grown by 4 x 3 um"
 
 
-FAULTS = {"rotated_macro": rotate_macro, "die_grown": die_grown, "cell_in_keepout": cell_in_keepout, "slvt_cells": slvt_cells}
+FAULTS = {"rotated_macro": rotate_macro, "die_grown": die_grown, "cell_in_keepout": cell_in_keepout,
+          "m2_wire_in_keepout": m2_wire_in_keepout, "grown_netlist": grown_netlist, "slvt_cells": slvt_cells}
 
 
 def main():

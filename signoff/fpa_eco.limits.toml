@@ -80,3 +80,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_verdicts_per_kcycle"
 min = 1000
+
+# OUTLINE
+# The 4:3 outline fixed at RTL freeze for the 52% starting utilization: 177.822 x 133.380 um.
+[[goal]]
+figure = "die_area_um2"
+max = 23718

@@ -16,7 +16,10 @@ set banned_slvt {INVx1 INVxp33 INVxp67 BUFx2 HB1xp67}
 foreach cell $banned_slvt {
   lappend dont_use ${cell}_ASAP7_75t_SL
 }
-set setup_margin 0                        ;# ps
+# Every repair stage works to a positive margin at SS for setup and at SS and FF for hold, so
+# that a rebuild which moves a wire keeps its slack. Setup at zero here had left the ECO level
+# 0.37 ps at sign-off (record "The ECO of the fourth release build, run again").
+set setup_margin 10                       ;# ps
 set hold_margin 5                         ;# ps
 set hold_buffer_limit 10                  ;# percent of the instances
 

@@ -13,14 +13,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 
-proc keepout_region {core_west core_south core_width core_height halo} {
-  global keepout_box site_width row_height
+# The keep-out is placed by the block outline, which the top sees as the die, and is snapped
+# outward to the site and row grid of the core.
+proc keepout_region {die_width die_height halo} {
+  global keepout_box site_width row_height core_margin
   lassign $keepout_box west south east north
   return [list \
-    [expr {$core_west + [snap_down [expr {$west * $core_width - $halo}] $site_width]}] \
-    [expr {$core_south + [snap_down [expr {$south * $core_height - $halo}] $row_height]}] \
-    [expr {$core_west + [snap_up [expr {$east * $core_width + $halo}] $site_width]}] \
-    [expr {$core_south + [snap_up [expr {$north * $core_height + $halo}] $row_height]}]]
+    [expr {$core_margin + [snap_down [expr {$west * $die_width - $halo - $core_margin}] $site_width]}] \
+    [expr {$core_margin + [snap_down [expr {$south * $die_height - $halo - $core_margin}] $row_height]}] \
+    [expr {$core_margin + [snap_up [expr {$east * $die_width + $halo - $core_margin}] $site_width]}] \
+    [expr {$core_margin + [snap_up [expr {$north * $die_height + $halo - $core_margin}] $row_height]}]]
 }
 
 set die_width 177.822
@@ -45,9 +47,9 @@ set core_north [expr {$core_margin + $core_height}]
 # so no cell is placed there and the M1 and M2 rails stop at the halo's edge. M1 to M3 are closed
 # over the keep-out itself. Closing them over the halo as well would cut the rails of the rows
 # that border it, which run along its edge.
-set keepout_halo_box [keepout_region $core_west $core_south $core_width $core_height $keepout_halo]
+set keepout_halo_box [keepout_region $die_width $die_height $keepout_halo]
 create_blockage -region $keepout_halo_box
-set keepout [keepout_region $core_west $core_south $core_width $core_height 0.0]
+set keepout [keepout_region $die_width $die_height 0.0]
 foreach layer {M1 M2 M3} {
   create_obstruction -region $keepout -layer $layer
 }

@@ -12,7 +12,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
+# The M7 straps alternate evenly, one every 2.7 um. In pairs at a 10.8 um pitch, each VSS strap
+# of M7 to M9 stood west or south of its VDD partner, so the regfiles flush with the north and
+# east edges had VDD straps over them and VSS ones up to 3.2 um away, and VSS dropped 36% more
+# than VDD on the placed block (record "Closure build").
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.23
 # At a 21.6 um pitch the M9 pins ended 12 um short of the east edge, and the regfiles there
 # dropped 3.45% (VDD) and 4.29% (VSS) against the 2.5% allowed. At 10.8 um they drop 1.96% and
 # 2.40% (record "First whole sign-off run on a routed layout").

@@ -24,7 +24,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set core_aspect 0.75                     ;# height over width, a 4:3 outline
 set start_utilization 0.52
 set core_margin 2.16                     ;# die edge to core, on the site and row grid
-set keepout_box {0.25 0.275 0.45 0.525}  ;# monitor keep-out, fractions of the core
+set keepout_box {0.25 0.275 0.45 0.525}  ;# monitor keep-out, fractions of the die
 set keepout_halo 2.0
 set macro_halo 2.0
 set macro_channel 12.0
@@ -32,7 +32,10 @@ set macro_pin_pitch 0.048                 ;# M4 tracks, which the regfile pins m
 set tap_distance 25
 
 # PLACEMENT
-set place_density 0.62
+# One free site right of every cell keeps neighbouring pins apart for M2 access. The density is
+# counted with that padding.
+set cell_padding 1                       ;# sites
+set place_density 0.66
 set setup_margin 30                      ;# ps, kept by placement repair for the clock tree and routing
 
 # ROUTING
