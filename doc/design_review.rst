@@ -92,4 +92,35 @@ The plan was reviewed against the requirements alone, by readings that each work
      - The read is no longer repeated. A stamp write to the word being read waits in a hold register of its bank, and the recompute takes the held stamps.
      - bench `test=oldest` (burst cases), pipeline model
 
+A reading of the first signed-off layout (commit 7dc7dcb: its constraints, floorplan, flow, records and layout picture) found the cases below. Each was shown by a check or a run before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The monitor keep-out was placed by fractions of the core, not of the block outline. Its M1 to M3 obstruction began 1.07 um east and 0.85 um north of the required box, and rows stood in about 1 um of the halo. The floorplan check read the flow's own settings, so it passed. With the region computed from the requirement in die coordinates, it failed on that placement (556 cells and rows in the halo, no blockage covering the box) and on a planted M2 wire in the west strip.
+     - serious
+     - The keep-out is taken from the die and snapped outward to the site and row grid. The check computes the box from the requirement's figures and tests every instance and row against it with its halo, and every M1 to M3 wire, via, special wire, pin and fill shape against it.
+     - floorplan check on the placed, routed and ECO layouts, and its self-test with a cell and an M2 wire planted in the keep-out
+   * - `fpa_eco` met setup at SS by 0.37 ps and `fpa` hold at FF by 1.5 ps, because the routed timing stage repaired setup only to 0 ps and hold to 2 ps. A rebuild that moves one wire can fail either.
+     - serious
+     - Every repair stage works to a positive margin: setup 30 ps at placement and 10 ps after it, hold 5 ps at SS and FF, on estimates and on extraction alike.
+     - the closure build's whole sign-off of both levels at every corner and mode
+   * - VSS dropped 2.40% against VDD's 1.96% at the same east-edge regfile. On the placed block the grid's own solver read 2.92% and 2.15%, and turning the order of the M7 to M9 strap pairs round turned the two rails round (2.03% and 3.00%).
+     - serious
+     - M7 straps alternate every 2.7 um instead of standing in pairs at 10.8 um. The placed block then read 1.74% and 1.65%.
+     - sign-off IR on both rails in the closure build
+   * - `make signoff` from an empty build folder took about nine hours, most of it detailed routing: 12,270 violations after the first pass (eolKeepOut and recheck on M2 and M3), and an incremental pass of 51 minutes for the 259 nets that the timing stage had left without wires.
+     - minor
+     - One free site right of every cell for M2 pin access. The timing stage runs after the router's first pass, and the repair stage starts with the router's second full pass, which routes those nets too.
+     - the closure build's record of stage times and violations
+   * - The block placed 61,386 instances and routed 67,482 against the planned 50,000, and the size was only listed as a miss, so growth would not have failed anything.
+     - minor
+     - The specification corrects the plan to 61,500 placed and 67,500 routed, and the floorplan check holds both levels to it within 5%.
+     - floorplan check, and its self-test with 6% more cells
+
 Raised without a failing case, and settled in the interface specification: writebacks in flight at an activation (writebacks always proceed), the drain's wait (8 cycles after allocation against the directory's 4-cycle table contract), stamp wrap (ages are compared modulo 2^16), completion kinds 2 and 3 (counted and dropped), clearing the enable in mid-traffic (held tokens and slots finish normally), late acknowledgments after a reset (the network's ordering contract), a synchronizer's first stage feeding a scan successor (no chain ends there), and the ECO's margins (judged after the first layout).

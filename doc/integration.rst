@@ -49,7 +49,7 @@ The die is 177.822 x 133.380 um and the core 173.502 x 129.060 um, 2.16 um insid
    * - west
      - `reg_`, `scan_`, `clk`, `reg_clk`, `rst_n`, `reg_rst_n`
 
-Signals use M1 to M7. `VDD` and `VSS` are the M8 and M9 straps, 1.6 um wide at a 10.8 um pitch (each net every 10.8 um, the first 3.0 um from the core's edge), and the top connects to them from above. Static IR drop inside the block, with ideal supplies on the M9 straps, was 1.96% on VDD and 2.40% on VSS in the third release run (record "Third release run"); the top's own drop comes on top of that. The monitor keep-out (20% of the core width by 25% of its height, centred 35% from the west edge and 40% up from the south edge) has no cells and no M1 to M3 shapes, so the monitor can be placed there.
+Signals use M1 to M7. `VDD` and `VSS` are the M8 and M9 straps, 1.6 um wide at a 10.8 um pitch (each net every 10.8 um, the first 3.0 um from the core's edge), and the top connects to them from above. Static IR drop inside the block, with ideal supplies on the M9 straps, was 1.96% on VDD and 2.40% on VSS in the third release run (record "Third release run"); the top's own drop comes on top of that. The monitor keep-out spans x 44.456 to 80.020 um and y 36.680 to 70.025 um in die coordinates (20% of the die width by 25% of its height, centred 35% from the west edge and 40% up from the south edge). It has no M1 to M3 shapes, and no cells within its 2 um halo, so the monitor can be placed there.
 
 Clocks and modes
 ----------------

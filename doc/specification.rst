@@ -194,9 +194,11 @@ The RTL was frozen at commit a4afbcb, and the outline was fixed from its synthes
      - 129.060 um
      - 22,392 um2
 
-The core is 2.16 um inside the die on every side. Its utilization at the floorplan is 51.96% of the core less the keep-out and its halo, because the height grows by whole rows.
+The core is 2.16 um inside the die on every side.
 
-The slice's process and voltage monitor sits off centre. Its keep-out is 20% of the core width by 25% of its height, centred 35% in from the west edge and 40% up from the south edge, so it spans 25% to 45% of the width and 27.5% to 52.5% of the height. It has a 2 um halo. It is a hard placement blockage and a routing blockage on M1 to M3, and the power rails stop at its edge.
+The slice's process and voltage monitor sits off centre. Its keep-out is placed by the block outline, which the top sees as the die: 20% of the die width by 25% of its height, centred 35% in from the west edge and 40% up from the south edge. In die coordinates it spans x 44.456 to 80.020 um and y 36.680 to 70.025 um (35.564 x 33.345 um, centred at 62.238, 53.352 um), and cells stay a further 2 um away. The flow snaps the box and its halo outward to the site and row grid, so the M1 to M3 obstruction spans x 44.442 to 80.028 um and y 36.450 to 70.200 um, and the rows and the placement blockage end at x 42.444 and 82.026 um and y 34.560 and 72.090 um. The keep-out is a hard placement blockage and a routing blockage on M1 to M3, and the power rails stop at the edge of its halo.
+
+The starting utilization with this keep-out is 52.20% of the core less the keep-out and its halo, and 49.17% of the whole core (floorplan of commit c6b5695). An earlier floorplan took the keep-out's fractions of the core rather than the die, which left strips 1.07 um wide on its west side and 0.85 um on its south side open to M1 to M3 and put rows in about 1 um of the halo. The outline stayed as frozen.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +221,28 @@ The slice's process and voltage monitor sits off centre. Its keep-out is 20% of 
 Macros stand upright with their M4 pin edge facing the logic, in pairs that share a channel of about 12 um, and are never rotated by 90 degrees. The keep-out lies between the SRAM banks and the south ports, so the completion and request streams to the banks get a register stage on each side of it and route round it, or over it on M4 to M7.
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps to reach M8, and M8 and M9 straps that are the block's power pins. A macro grid of M5 straps reaches the SRAMs' M4 supply pins. Static IR drop is at most 2.5% of the supply on each rail, with each SRAM taken at 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Order
+   * - M5, M6
+     - 0.12 um, 0.288 um
+     - 5.4 um
+     - pairs
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - VSS and VDD alternate every 2.7 um
+   * - M8, M9 (pins)
+     - 1.6 um
+     - 10.8 um
+     - pairs, VSS 3.2 um west or south of VDD
+
+The regfiles stand flush with the north and east edges, where the last strap of each pair is VDD. With M7 also in pairs at 10.8 um, those macros were nearer VDD straps than VSS ones on M7 to M9, and VSS dropped 36% more than VDD on the placed block. Turning the order of the M7 to M9 pairs round turned the difference round too. With M7 straps alternating every 2.7 um, both rails drop less and differ by 5% at their worst points (record "Closure build").
 
 The cell plan is LVT for flops and the clock tree, RVT and LVT for logic, and SLVT only where repair needs it, held to 35% of cells by our own count.
 
@@ -253,6 +277,26 @@ Sizes are counted by our own script over the placed database, leaving out taps, 
      - 49.8%
 
 The plan's estimate of 35,000 cells in about 6,400 um2 was low. At 32 tokens the block stood 32% over the planned 50,000 placed instances. Sixteen tokens is the accepted value that comes nearest. There the block stood 16% over with the RTL of the trial netlist, and the stamp hold register (four banks of core, mask and four stamps, and the muxes at the bank ports) added 3,000 cells, so the frozen block is 23% over at placement. The clock trees, hold cells and repair add about 8% more. The function is unchanged, and nothing was added to or taken from the design to move this figure. Cells take 8,656 um2 and macros 2,396 um2 of a 22,392 um2 core.
+
+The requirement's figure is about 50,000 placed instances. We correct the plan to what the frozen RTL at 16 tokens gives, and hold the block to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Requirement
+     - Corrected plan
+     - Tolerance
+   * - instances at placement
+     - about 50,000
+     - 61,500
+     - 5%
+   * - instances routed (both levels)
+     - about 50,000
+     - 67,500
+     - 5%
+
+The corrected plan rests on the frozen RTL's 9,438 scan flops and their logic (60,758 cells at synthesis), the port buffers and placement repair (about 600), and the clock trees, hold cells and repair after placement (about 6,000). The floorplan check fails a placed or routed count that leaves the tolerance, so a change that grows the block is seen.
 
 Verification
 ------------
