@@ -26,7 +26,7 @@ RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.ar
 FLOW_COMMON := flow/common.tcl flow/fpa/setup.tcl
 SDC := constraints/fpa.func.sdc constraints/fpa.flow.sdc
 
-.PHONY: all ci tech synth floorplan global-place place count picture check-floorplan \
+.PHONY: all ci tech synth floorplan global-place place count picture picture-routed check-floorplan \
   check-floorplan-selftest check-reset-x early eco-early model clean FORCE
 
 all: place
@@ -111,6 +111,10 @@ count: $(FLOW_DIR)/3_place.odb
 picture: $(FLOW_DIR)/3_place.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_DIR)/3_place.def doc/images/fpa_placed.png --width 800
 
+# The README's picture: the routed frozen level with its top straps
+picture-routed: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_DIR)/final.def doc/images/fpa_routed.png --width 640
+
 # CHECKS
 CHECKED_ODB ?= $(FLOW_DIR)/3_place.odb
 
@@ -164,10 +168,9 @@ eco-early: $(ECO_DIR)/1_synth.v
 
 # SIGN-OFF
 # Every level from the checkout to GDS, the ECO included, then signoff on both levels and our
-# own checks. The ECO's layout is built alone once the frozen one exists, because its detailed
-# routing takes fourteen threads, and the checks of the two levels then run side by side. Every
-# step runs even after another failed, and the summary lists each step's exit status and time,
-# with signoff's verdict.
+# own checks. Once the frozen layout exists, its views, checks and sign-off run beside the ECO's
+# layout, and the ECO's checks follow. Every step runs even after another failed, and the summary
+# lists each step's exit status and time, with signoff's verdict.
 SIGNOFF_STEPS := build/signoff_steps
 SIGNOFF_SUMMARY := $(SIGNOFF_STEPS)/summary.txt
 RECORD ?=
@@ -183,8 +186,8 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS); rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,$(MAKE) finish,fpa_layout)
-	$(MAKE) signoff-eco-layout
-	$(MAKE) -j2 signoff-fpa signoff-eco-checks
+	$(MAKE) -j2 signoff-fpa signoff-eco-layout
+	$(MAKE) signoff-eco-checks
 	@echo "SIGN-OFF STEPS"; cat $(SIGNOFF_SUMMARY)
 	@awk '$$2 != 0 {failed = 1} END {exit failed}' $(SIGNOFF_SUMMARY)
 

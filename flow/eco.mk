@@ -56,7 +56,7 @@ eco: $(ECO_DIR)/5_route_eco.odb
 
 # Repair reads the capacitance stage's extraction of the frozen layout with the updated rules.
 $(ECO_DIR)/eco.inputs: $(FLOW_DIR)/final.gds $(KIT_DIR)/update.done $(ECO_DIR)/reports/capacitance.figures FORCE
-	$(call stamp,$(FLOW_DIR)/final.odb $(ECO_DIR)/reports/capacitance.figures flow/eco.tcl $(ECO_COMMON) $(KIT_DIR)/asap7/manifest.txt)
+	$(call stamp,$(FLOW_DIR)/final.odb $(ECO_DIR)/reports/capacitance.figures flow/eco.tcl flow/eco_estimate.tcl scripts/merge_spef.py $(ECO_COMMON) $(KIT_DIR)/asap7/manifest.txt)
 
 $(ECO_DIR)/5_eco.def: $(ECO_DIR)/eco.inputs
 	$(call eco_stage,FLOW_HOME=$(ECO_HOME) $(OPENROAD) flow/eco.tcl,eco)

@@ -27,8 +27,7 @@ set block [ord::get_db_block]
 # PARASITICS
 # On the routed development layout, global routing's estimate read +78.4 ps of setup at SS
 # where extraction with the same updated rules read -47.9 ps. So repair reads the frozen layout
-# as the capacitance stage extracted it with the updated rules. The nets of the replaced cells
-# lose those parasitics, so setup is repaired with a margin.
+# as the capacitance stage extracted it with the updated rules.
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/frozen_updated.spef
 }
@@ -52,6 +51,34 @@ foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/eco_global_route.congestion
+
+# PARASITICS OF THE CHANGED NETS
+# The nets of new and moved cells lose their extracted parasitics, and timing then reads them as
+# bare pins. That made the fourth release build's ECO read setup 52 ps better before its route
+# than its extraction after it, and a placed copy of the block 39 ps better than with those nets
+# estimated (record "Closure build"). Those nets take the global-route estimate, from a session
+# of its own, and every other net keeps its extraction.
+set handle [open $flow_dir/reports/eco_changed_nets.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen $name] && [dict get $frozen $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      puts $handle [$net getName]
+    }
+  }
+}
+close $handle
+save_stage eco_replaced
+exec env THREADS=$thread_count [info nameofexecutable] -no_init -exit -threads $thread_count flow/eco_estimate.tcl \
+  > $flow_dir/reports/eco_estimate.log 2>@ stderr
+foreach corner {slow fast} {
+  exec python3 scripts/merge_spef.py $flow_dir/frozen_updated.spef $flow_dir/eco_estimate_$corner.spef \
+    $flow_dir/reports/eco_changed_nets.txt $flow_dir/eco_merged_$corner.spef >@ stdout
+  read_spef -corner $corner $flow_dir/eco_merged_$corner.spef
+}
+report_parasitic_annotation
 report_figures eco_replaced
 report_corner_figures eco_replaced
 

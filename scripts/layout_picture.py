@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 SIGNAL_PIN_LAYERS = {"M4.PIN", "M5.PIN"}
+STRAP_LAYERS = {"M8.STRAP": "m8", "M9.STRAP": "m9"}
 
 # Drawing order: later layers are drawn over earlier ones.
 LAYERS = [
@@ -14,6 +15,8 @@ LAYERS = [
     ("tap", 0xb0b0b0, 0xb0b0b0, 0),
     ("keepout", 0xc03030, 0xc03030, 2),
     ("macro", 0x207a40, 0x48a868, 0),
+    ("m8", 0x8a5a9a, 0x8a5a9a, 9),
+    ("m9", 0x5a5a5a, 0x5a5a5a, 9),
     ("pin", 0xe08000, 0xe08000, 0),
 ]
 
@@ -51,7 +54,9 @@ def read_def(path, lefs):
     config.produce_pins = True
     config.create_other_layers = True
     config.produce_routing = False
-    config.produce_special_routing = False
+    # The top straps only, so that the picture shows where the top connects.
+    config.produce_special_routing = True
+    config.special_routing_suffix = ".STRAP"
     config.produce_obstructions = False
     config.produce_blockages = False
     config.produce_labels = False
@@ -95,6 +100,11 @@ def picture_layout(layout, macros, sizes):
         canvas.shapes(index[kind]).insert(db.DBox(0, 0, width, height).to_itype(layout.dbu).transformed(instance.trans))
 
     for layer_info in layout.layer_infos():
+        # The reader merges a layer's names when they share a datatype (M8.STRAP;M8).
+        for strap in set(layer_info.name.split(";")) & set(STRAP_LAYERS):
+            target = canvas.shapes(index[STRAP_LAYERS[strap]])
+            for shape in top.shapes(layout.layer(layer_info)).each():
+                target.insert(shape.bbox())
         # Signal pins only, since the M8 and M9 supply pins would cover the picture.
         if layer_info.name in SIGNAL_PIN_LAYERS:
             for shape in top.shapes(layout.layer(layer_info)).each():

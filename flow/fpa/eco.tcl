@@ -17,7 +17,7 @@ set banned_replacements {
 # The ECO may change 3% of the instances beyond the replacements. Repair is held to about a
 # third of that, so that hold buffers and legalisation fit in the rest.
 set eco_change_limit 0.03
-set eco_setup_margin 15                   ;# ps, for the replaced cells' nets without parasitics
+set eco_setup_margin 15                   ;# ps, for the estimate of the changed nets
 set eco_setup_repairs 200                 ;# cells resized per pass
 set eco_setup_passes 5
 set eco_hold_buffer_limit 1               ;# percent of the instances
