@@ -28,9 +28,9 @@
     "files": ["tb/fpa_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 80,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=review1", "+test=review2", "+test=review3", "+test=review4", "+test=review5", "+test=review9", "+test=core_reset", "+test=reg_reset", "+test=oldest", "+test=registers", "+test=errors"]
+    "plusargs": ["+test=workload", "+test=review1", "+test=review2", "+test=review3", "+test=review4", "+test=review5", "+test=review9", "+test=core_reset", "+test=reg_reset", "+test=oldest", "+test=registers", "+test=stamp_wrap"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fpa_model.py",

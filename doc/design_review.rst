@@ -118,6 +118,10 @@ A reading of the first signed-off layout (commit 7dc7dcb: its constraints, floor
      - minor
      - One free site right of every cell for M2 pin access. The timing stage runs after the router's first pass, and the repair stage starts with the router's second full pass, which routes those nets too.
      - the closure build's record of stage times and violations
+   * - A first request made 2^15 ticks or more after its core's head was left outstanding is the older of the two by the modulo comparison, but it became the core's head only at the core's next completion, so it made no escalation by age before then (bench `test=stamp_wrap`, written for a surviving mutant of the stamp compare's sign bit).
+     - minor
+     - The head register and the recompute's merge also take a first request that the modulo comparison finds older than the head. The RTL changed for this failing run alone.
+     - bench `test=stamp_wrap`
    * - The block placed 61,386 instances and routed 67,482 against the planned 50,000, and the size was only listed as a miss, so growth would not have failed anything.
      - minor
      - The specification corrects the plan to 61,500 placed and 67,500 routed, and the floorplan check holds both levels to it within 5%.

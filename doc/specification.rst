@@ -176,7 +176,7 @@ Floorplan
 
 The outline is a 4:3 rectangle. It is sized for a starting utilization of 52%, counted as standard cells (with scan) plus macros over the core area less the monitor keep-out and its halo. Sign-off counts utilization over the whole core, which reads lower, and we report both.
 
-The RTL was frozen at commit a4afbcb, and the outline was fixed from its synthesized area (10,894 um2 of cells and macros). The floorplan script still derives it from that area, and the floorplan check holds the result to these figures, so any change of the outline fails CI.
+The RTL was frozen at commit a4afbcb, and the outline was fixed from its synthesized area (10,894 um2 of cells and macros). The RTL has changed once since, for a failing bench run: a first request now replaces its core's head when the modulo comparison finds it older, which happens only past 2^15 ticks ("Verification plan", the stamp wrap run). The floorplan script still derives it from that area, and the floorplan check holds the result to these figures, so any change of the outline fails CI.
 
 .. list-table::
    :header-rows: 1

@@ -17,6 +17,8 @@ Around the design it keeps four models:
 
 A scoreboard in the testbench follows the interface's rules cycle by cycle. It keeps the retry counters, the tokens, every persistent request with its slot, phase and acknowledgments, the wait queue and the priority escalation, the outstanding transactions with their first-request cycles, and the configuration written by the runs.
 
+A run can also idle for a long stretch with nothing in flight. The scoreboard and the port models then stop, and the testbench checks only that `dir_vrd_valid`, `net_tx_valid` and `drn_rd_valid` stay low and `dir_ready` high. Only `test=stamp_wrap` does this, for 8.4 million cycles. The scoring takes about 7% of the simulation time there (3.75 s against 4.02 s for 500,000 idle cycles), and the design takes the rest.
+
 Where the interface fixes a cycle, the check is exact:
 
 - every request taken gets exactly one verdict four cycles later, with its core and transaction ID, and no verdict is given for anything else,
@@ -45,7 +47,7 @@ Where the interface leaves the timing free, the scoreboard keeps the earliest an
    * - find-oldest lag (from the interface)
      - 12 cycles
 
-The age model counts a transaction as the slice's oldest only when every other outstanding transaction was first requested at least 256 cycles later, or no earlier on a higher core. Once a run has measured the tick phase (see `test=oldest`), two first requests that both lie at least 40 cycles from a tick boundary are compared by tick, core and transaction ID, so that ties inside a core are judged too. The directed runs space their first requests so that this always decides. The directory model never sends a NAK whose outcome depends on a window that is still open, and the directed runs are timed so that their events never do. The scoreboard reports any such case as a testbench error, so an ambiguous check can never pass silently.
+The age model counts a transaction as the slice's oldest only when every other outstanding transaction was first requested at least 256 cycles later, or no earlier on a higher core. Tick differences are taken modulo 2^16, as the interface states. A transaction first requested more than 2^15 ticks after another therefore counts as the older of the two, and a pair whose distance may be exactly 2^15 ticks leaves the order open. Once a run has measured the tick phase (see `test=oldest`), two first requests that both lie at least 40 cycles from a tick boundary are compared by tick, core and transaction ID, so that ties inside a core are judged too. The directed runs space their first requests so that this always decides. The directory model never sends a NAK whose outcome depends on a window that is still open, and the directed runs are timed so that their events never do. The scoreboard reports any such case as a testbench error, so an ambiguous check can never pass silently.
 
 Besides the verdicts, the scoreboard checks:
 
@@ -63,13 +65,13 @@ The priority escalation is emptied when it takes its slot, so STATUS [19] is 1 o
 Runs
 ----
 
-Each run is selected by `+test=NAME`, and `+seed=N` (default 1) changes the random traffic. All of them start from both resets, so each also checks the reset deactivations and the sweep. Every run has a watchdog of 40,000 cycles and ends with `BENCH PASS` or `BENCH FAIL`. The twelve runs are built and run by:
+Each run is selected by `+test=NAME`, and `+seed=N` (default 1) changes the random traffic. All of them start from both resets, so each also checks the reset deactivations and the sweep. Every run ends with `BENCH PASS` or `BENCH FAIL`. Its watchdog is 40,000 cycles, except in `test=stamp_wrap`, where it is 40,000 cycles past tick 32,800. Sign-off takes twelve runs at most, so the error inputs now run inside `test=registers`, after its own cases and a second reset, and `test=stamp_wrap` takes their place. They still run alone as `test=errors`. The twelve runs are built and run by:
 
 .. code-block:: sh
 
    signoff run signoff/fpa.toml --only lock,design,bench
 
-The command line of each run stands beside its log under `build/signoff/fpa/bench/`. On the last run every run passed, and the design and bench checks passed with 12 runs of at most 12.
+The command line of each run stands beside its log under `build/signoff/fpa/bench/`. On our last run the design check passed with 12 runs of at most 12, and every run passed. `test=stamp_wrap` first failed on the RTL, and the RTL was changed for it (see "A fault found by the stamp wrap run").
 
 .. list-table::
    :header-rows: 1
@@ -88,12 +90,12 @@ The command line of each run stands beside its log under `build/signoff/fpa/benc
      - finding 1
      - pass
    * - `test=review2`
-     - All 16 slots held, a queued transaction completing, its ID used again, two escalations on one line, the queue filled to 64 and a queue-full retry. A completed entry deep in the queue is dropped at the head, while its ID is queued five more times on other lines, each entry cancelled before the next. Every entry that takes a slot is probed by a request on its line, which must be NAKed.
-     - finding 2, R2 case 1
+     - All 16 slots held, a queued transaction completing, its ID used again, two escalations on one line, the queue filled to 64 and a queue-full retry. A completed entry deep in the queue is dropped at the head, while its ID is queued five more times on other lines, each entry cancelled before the next. Every entry that takes a slot is probed by a request on its line, which must be NAKed. Last, with all 16 slots held and the queue full again, each of the 64 queue positions in turn is the head. Its transaction completes eight cycles after another transaction's request, and the next escalation must be queued (the write position of a full queue is the head's).
+     - finding 2, R2 case 1, wait-queue owners
      - pass
    * - `test=review3`
-     - The owner completing in the queue, before the drain, during the drain, with its activation behind another flit on a stalled link, while activation acknowledgments are collected, and in effect. A new use of the owner's ID escalating while its old slot waits for one core's deactivation acknowledgment.
-     - finding 3, message model
+     - The owner completing in the queue, before the drain, during the drain, with its activation behind another flit on a stalled link, while activation acknowledgments are collected, and in effect. A new use of the owner's ID escalating while its old slot waits for one core's deactivation acknowledgment. Last, the owner's completion is taken one cycle after its retry, so it is decided in the cycle after the retry's hold verdict has loaded an escalation by age into the priority escalation. The completion must cancel it: no slot is taken and the token holder proceeds. AGE_ESCALATIONS may count that escalation or not, since the find-oldest result may lag the completion.
+     - finding 3, message model, priority escalation
      - pass
    * - `test=review4`
      - A completion between a table read and its response, for three transactions, then a drain of 34 transactions that wraps the drain log, with the log read back.
@@ -116,19 +118,34 @@ The command line of each run stands beside its log under `build/signoff/fpa/benc
      - finding 9, R2 case 3, counter saturation
      - pass
    * - `test=oldest`
-     - Each core in turn as the slice's oldest while the other three cores of its group of four make first requests a tick later, in the first ticks after reset. The oldest transaction always held by a token, and always NAKed by a slot, until it escalates by age, with STATUS read while the priority escalation waits and after it takes its slot. Completions during the head recompute, and a completion with a first request of the same ID in one cycle. A directory NAK of the oldest transaction past its age while another slot holds its line, and a directory NAK and a hold verdict of the oldest transaction in one cycle. Then each of the 64 cores in turn as the slice's oldest, with every transaction ID used. Last, the tick phase is measured from the first escalation at an age threshold of 0, and every core gets two first requests in one tick, the higher ID 63 or 65 cycles before the lower, which must be the head. Then two burst cases: the slice's oldest transaction completes while its core sends first requests in every cycle (for 6 and for 28 cycles after the completion), and the next oldest, a tick younger and past its age, must escalate at a directory NAK decided 22 cycles after the completion. Last, two cases for the stamp hold registers: a held first request and one merged with it in the next cycle must leave the stamp of the core's oldest transaction (ID 3 of the same bank) alone, and a stamp written straight to the bank after its held write went out must not be overwritten by that held write later. The very last case first-requests IDs 3, 7, 11 and 15 of core 52 (lane 3 of every stamp bank) just before a tick boundary, while core 52 completes a transaction in every cycle, so their stamps stay in the hold registers past the boundary as first requests of the other lanes join them. Each of the four is a tick older than transaction 49.0 and must escalate by age in turn.
+     - Each core in turn as the slice's oldest while the other three cores of its group of four make first requests a tick later, in the first ticks after reset. The oldest transaction always held by a token, and always NAKed by a slot, until it escalates by age, with STATUS read while the priority escalation waits and after it takes its slot. Completions during the head recompute, and a completion with a first request of the same ID in one cycle. A directory NAK of the oldest transaction past its age while another slot holds its line, and a directory NAK and a hold verdict of the oldest transaction in one cycle. Then each of the 64 cores in turn as the slice's oldest, with every transaction ID used. Last, the tick phase is measured from the first escalation at an age threshold of 0, and every core gets two first requests in one tick, the higher ID 63 or 65 cycles before the lower, which must be the head. Then two burst cases: the slice's oldest transaction completes while its core sends first requests in every cycle (for 6 and for 28 cycles after the completion), and the next oldest, a tick younger and past its age, must escalate at a directory NAK decided 22 cycles after the completion. Last, two cases for the stamp hold registers: a held first request and one merged with it in the next cycle must leave the stamp of the core's oldest transaction (ID 3 of the same bank) alone, and a stamp written straight to the bank after its held write went out must not be overwritten by that held write later. The very last case first-requests IDs 3, 7, 11 and 15 of core 52 (lane 3 of every stamp bank) just before a tick boundary, while core 52 completes a transaction in every cycle, so their stamps stay in the hold registers past the boundary as first requests of the other lanes join them. Each of the four is a tick older than transaction 49.0 and must escalate by age in turn. After it, 57.2, the only transaction of core 57, completes in cycle m, and 57.9 is first requested in cycle m + 1, so that it is merged into the recompute that the completion started. 57.4 follows seven cycles later in the same tick and is then the core's head by its lower ID. It must escalate by age at a hold verdict, and the token holder's probe is NAKed.
      - R2 cases 2 and 4, age tracking, pipeline model
      - pass
    * - `test=registers`
-     - Every register's reset value, field widths, writes to read-only and unlisted addresses, every counter read and cleared, `STATUS` with tokens and a slot held, the enable cleared with tokens and a slot held, and every token entry held, so that one more NAK at the threshold grants nothing until a token is released.
-     - register map, decision on disabling, token entries
+     - Every register's reset value, field widths, writes to read-only and unlisted addresses, every counter read and cleared, `STATUS` with tokens and a slot held, the enable cleared with tokens and a slot held, and every token entry held, so that one more NAK at the threshold grants nothing until a token is released. Then, after a second reset, the error inputs of `test=errors`: completion kinds 2 and 3 for a token holder and a slot owner, acknowledgments for a free slot, in the transfer cycle, with the wrong phase, duplicated while collecting, and after the collection.
+     - register map, decision on disabling, token entries, completion kinds, phases
      - pass
-   * - `test=errors`
-     - Completion kinds 2 and 3 for a token holder and a slot owner, acknowledgments for a free slot, in the transfer cycle, with the wrong phase, duplicated while collecting, and after the collection.
-     - completion kinds, phases
-     - pass
+   * - `test=stamp_wrap`
+     - 21.8 is first requested in tick 16 and stays outstanding for more than 32,770 ticks, 8.4 million cycles that are idle but for the cases here. First side, just after tick 2^15: core 21 makes first requests in every stamp bank (three of them in 21.8's bank) and one core at each level of the find-oldest tree makes one, so every compare on the path of 21.8 meets a stamp with bit 15 set while its own is clear. A completion of core 21 starts a recompute, and 21.8 must escalate by age at a hold verdict. Second side: 21.10 is first requested on 21.8's line 32,772 ticks after 21.8 and is the older of the two. It must escalate by age at a NAK verdict from 21.8's slot, before any completion of core 21 and again after one, and take the line's slot once 21.8 completes.
+     - age tracking (ages compared modulo 2^16)
+     - pass, since the RTL change for this run
 
-Besides seed 1, which sign-off uses, we ran all twelve runs with seeds 2 to 10, and with Verilator's initial values set to all ones and to random values, from a local build of the same sources. Every run passed.
+Besides seed 1, which sign-off uses, we ran the eleven short runs with seeds 2 to 10, and with Verilator's initial values set to all ones and to random values, from a local build of the same sources built as sign-off builds them. All 121 runs passed. `test=stamp_wrap` ran with seed 1 only, from zeros and, in the mutation check's first runs, from all ones.
+
+A fault found by the stamp wrap run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`test=stamp_wrap` failed on the RTL as it was frozen. On the second side, 21.10 is first requested 32,772 ticks after 21.8. By "Interface of the forward-progress arbiter" (section "Age tracking") it is then the older of the two and the head of core 21 within 12 cycles. The RTL writes a first request into a core's head register only when the core has nothing else outstanding, or when the head carries the same tick and a higher transaction ID, because a new stamp can otherwise never be the older one. Past 2^15 ticks it can, and the head of core 21 stays 21.8 until the core's next completion starts a recompute. The NAK verdict of 21.10, 546 cycles after its first request, makes no escalation by age:
+
+.. code-block:: text
+
+   ERROR cycle 8394467: stamp_wrap: 21.10, first requested in cycle 8393828, 32772 ticks after 21.8, has no escalation by age at its NAK verdict in cycle 8394374, with no completion of core 21 since its first request (STATUS 00000081)
+   ERROR cycle 8394548: STATUS reads 00000081, expected 00080081
+   BENCH FAIL 2 errors
+
+Both lines report the same fault. After a completion of core 21 the recompute takes 21.10 as the head, it escalates at its next NAK verdict, and the rest of the run passes.
+
+The interface is right and the RTL was changed. A first request now also replaces its core's head when the modulo comparison finds it older than the head, and the recompute's merge lets it beat a bank minimum that it finds older in the same way. With the change, all twelve runs pass (`signoff run signoff/fpa.toml --only design,bench -j 4`, 83 s).
 
 Second review
 -------------
@@ -217,12 +234,34 @@ We measured with Verilator 5.046, `make -j 4` and `-O1`, as sign-off builds:
 
 The "before" figures are for the testbench as we found it, with its runs already split into separate processes. The spread of the "after" figures is the load of the shared build host (load average up to 10 on 15 cores).
 
-The longest run is `test=oldest` with about 35,000 cycles, against the watchdog of 40,000.
+`test=stamp_wrap` runs 8,395,989 cycles. The others are short, and the longest of them, `test=oldest`, runs 36,160 cycles against its watchdog of 40,000. The design costs about 8.7 us of simulation per cycle, idle or not, and the run needs 2^15 ticks of 256 cycles, so it cannot be made much shorter. Sign-off gives no way to keep a run out of the mutation check: every run of the bench, and of any extra bench, counts for coverage and mutants. The mutation check times each run twice with no mutant on, and then tries the runs shortest first, so the long run is reached only by a mutant that every other run misses.
+
+We measured the function checks on our host with `-j 4`, beside place-and-route jobs of other blocks, with the testbench as it now stands and the changed RTL (`signoff run signoff/fpa.toml --only design,bench`, then `--only coverage,mutants`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before `test=stamp_wrap`
+     - Now
+   * - bench (build and twelve runs)
+     - 37 s
+     - 83 s
+   * - coverage
+     - 38 s
+     - 94 s
+   * - mutants
+     - 189 s
+     - 500 s
+
+`test=stamp_wrap` took 65 to 73 s of processor time in the bench check, 74 s with coverage, and 82 s on the RTL as Yosys reads it for the mutation check, where the other eleven runs take 1.3 s together. Sign-off notes that the runs take over the 40 s it aims at. The function step of CI grows by about 5 minutes.
+
+Gate simulation repeats every run from four starts on the synthesized and on the final netlist. For its time alone, we ran sign-off's gatesim check on a synthesized netlist of the frozen RTL from a working build of the flow, before the RTL change. `test=stamp_wrap` took 256 to 265 s from each start, at about 35 us per cycle, under the check's limit of 20 minutes for a run. The eight executions add about 35 minutes of processor time to a whole sign-off run.
 
 Mutants and coverage
 --------------------
 
-The figures below come from `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f"), which carries the frozen RTL and this testbench. Both checks pass:
+With the RTL changed for `test=stamp_wrap`, `signoff run signoff/fpa.toml --only coverage,mutants -j 4` passed both checks. The last column gives the figures of `make ci` on a clean checkout of commit 916276f (record "CI on a clean checkout of commit 916276f"), before the runs of this change.
 
 .. list-table::
    :header-rows: 1
@@ -230,25 +269,52 @@ The figures below come from `make ci` on a clean checkout of commit 916276f (rec
    * - Check
      - Result
      - Bar
+     - Before
    * - lines
+     - 99.3% (803 of 809)
+     - 90%
      - 99.3%
-     - 90%
    * - branches
-     - 98.3%
+     - 98.3% (347 of 353)
      - 90%
+     - 98.3%
    * - mutants over all modules
-     - 27 of 30 caught
+     - 30 of 30 caught, 3 more proved equivalent
      - 85%
+     - 27 of 30
    * - mutants in control logic
-     - 19 of 20 caught
+     - 20 of 20 caught, 2 more proved equivalent
      - 70%
+     - 19 of 20
 
-The configuration lists no coverage exclusion. The survivors are these:
+The configuration lists no coverage exclusion. No mutant of this draw survives. The four survivors of the earlier runs are caught as follows. For each we also applied the mutant by hand to a copy of the RTL, built the testbench on it as sign-off does, and ran the run that should catch it:
 
-- `enqueue_possible` stuck at 1 in the owner load of a wait-queue position. It loads an owner behind a position that is not valid, which nothing reads.
-- The sign bit of the modulo-2^16 stamp compare. It shows only between stamps 2^15 ticks apart, about 8.4 million cycles into a run.
-- `lookup_age_own` in the persistent-request engine. It is read only by an escalation by age that meets a taken priority escalation, and we have found no port sequence that makes another transaction the slice's oldest while the priority escalation's owner is outstanding.
-- In control logic, the `current` flag loaded when a first request merges into a recompute. It needs a first request in the cycle that a recompute of its core lands, then one with a lower ID in the same tick, and no run makes that pair.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 40 22
+
+   * - Mutant
+     - Run
+     - Copy of the RTL with the mutant
+     - Real RTL
+   * - The sign term of the stamp compare stuck at 0, in bank 2's lane minimum (lane 0 against lane 2)
+     - `test=stamp_wrap`
+     - fails at the first side: no escalation by age of 21.8, and the token holder's probe proceeds (cycle 8,388,965). A second copy with the term stuck at 0 in every compare fails the same way.
+     - passes, since the RTL change
+   * - `~tick_moved` stuck at 0 in the `current` flag that a merged first request loads
+     - `test=oldest`
+     - fails with 4 errors: no escalation by age of 57.4, probe 58.1 proceeds, AGE_ESCALATIONS 273 against 274
+     - passes
+   * - `lookup_age_own` stuck at 0 in the bypass of a priority escalation loaded in the same cycle
+     - `test=review3`
+     - fails with 71 errors: the priority escalation of 50.0 outlives its completion and takes a slot, so table reads start with no drain owed and the token holder 51.1 is NAKed
+     - passes
+   * - `enqueue_possible` stuck at 1 in the owner load of queue position 36
+     - `test=review2`
+     - fails: COUNT_ESCALATIONS reads 197 against 234. A second copy with the fault at every position reads 170.
+     - passes
+
+Two of the earlier reasons for these survivors were wrong. The owner flops of the write position load whenever an escalation may come and the queue is not full. With the fault they load in every cycle, and the write position of a full queue is the head's. The head's owner is then overwritten by the owner of the last request, so the head's completion does not cancel the entry, and the next escalation of that last requester is taken as already queued. For `lookup_age_own`, the drawn mutant sits in the bypass of the priority escalation, not in that of the wait queue. It is read when the escalating transaction's completion is decided in the cycle after its escalation by age, which the directory causes by completing a transaction one cycle after a retry. Each of the four shows at the ports, so none is listed as logic that no port sequence can observe.
 
 Each change of the RTL draws some mutants afresh. Earlier draws left survivors in the first-level minimum of the find-oldest tree, in the `current` flag of one core's head, and in the hold registers of the stamp banks (lane 3's mask and stamp, and a register kept valid after its write). The runs now cover each of them, and copies of the RTL with those faults fail `test=oldest`. One more earlier survivor, `pending[61]` stuck in the pick of the next core to recompute, is not in this draw and has no run of its own. It delays one recompute by a cycle, which stays inside the find-oldest lag that the interface allows.
 
@@ -261,7 +327,9 @@ The model measures the tick phase from the ports alone. When a hold or NAK verdi
 
 On traces of the twelve runs with seeds 1, 2 and 3 (the testbench of commit 9454d9c built with Verilator), the model agrees with the testbench on every run, with no difference. Before the tick phase was measured, it reported 256, 216 and 237 differences in `test=oldest` after the measurement. With the order of a tie inside a core flipped in the model, it reports 77 differences on the seed-1 trace of `test=oldest`. The model compares by tick over a slightly wider span of first requests than the testbench (26 to 234 cycles after the testbench's estimate of the boundary, against 40 to 216), and found no difference there. Neither side judges the drain's table reads after a measured slot is freed.
 
-`python3 model/fpa_model.py cases` writes `tests/cases/lines.hex`, the lines used by the directed runs: 96 lines on distinct counter words, then a group of lines on one word (two on one byte, two on other bytes) and one more line. The testbench checks its own line hash against the file when it loads it.
+For the testbench as it now stands we checked only the seed-1 traces of the four runs that changed (`test=review2`, `test=review3`, `test=oldest` and `test=registers` with the error inputs). The model agrees on three of them. In `test=review3` it expects AGE_ESCALATIONS 0 where the design reads 1, in the case where the owner completes one cycle after its retry. The model makes no allowance there for the find-oldest lag, which permits either count. It also compares ages without the modulo 2^16, so we did not run it on `test=stamp_wrap`.
+
+`python3 model/fpa_model.py cases` writes `tests/cases/lines.hex`, the lines used by the directed runs: 96 lines on distinct counter words, then a group of lines on one word (two on one byte, two on other bytes), and 28 more lines on distinct words. The testbench checks its own line hash against the file when it loads it.
 
 Not checked
 -----------
@@ -271,4 +339,6 @@ Not checked
 - The round-robin order of waiting flits and of waiting drains is not checked.
 - The drain-log time field is checked only for its spacing between entries, within two cycles.
 - The stamp collision scenario shows an undefined read only when it is taken as an older stamp. Verilator gives an undefined word as 0 by default, or as all ones, and both read as older than every stamp in the run. A read taken as a younger stamp would not be seen.
-- We have not run the testbench on a netlist.
+- We have not judged the testbench on a netlist beyond the gate-level timing run described under "Build and simulation time".
+- The modulo compare of ages is judged only on the compares that the head of core 21 passes through: its bank's lane minimum, the bank minimum and the three levels of the tree. Ages of 2^16 ticks or more, which would wrap, are never reached.
+- During the idle stretch of `test=stamp_wrap` only the quiet outputs and `dir_ready` are checked.

@@ -426,8 +426,9 @@ module fpa_age_tracker
   end
 
   // The first request of the core made in the cycle after the read is not in the stamps that were read, and it is
-  // merged here. Its stamp is the newest, so it wins only a tie with a higher transaction ID or an empty result. A
-  // first request in this cycle is applied to the head in the next cycle instead.
+  // merged here. Its stamp is the newest, so it wins a tie with a higher transaction ID, an empty result, or a
+  // result that lies 2^15 ticks or more behind it, which the modulo comparison then takes as the younger. A first
+  // request in this cycle is applied to the head in the next cycle instead.
   logic [1:0]         bank_pick;
   logic [BANKS-1:0]   request_beats;
   logic [BANKS-1:0]   stamp_current;
@@ -437,6 +438,7 @@ module fpa_age_tracker
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_merge
     assign request_beats[bank] = ~s2_bank_valid[bank]
+                               | second_older(s2_bank_stamp[bank], b_stamp)
                                | ((s2_bank_stamp[bank] == b_stamp) & (b_txn < {2'(bank), s2_bank_lane[bank]}));
     assign stamp_current[bank] = s2_bank_stamp[bank] == tick;
   end
@@ -446,8 +448,9 @@ module fpa_age_tracker
   // HEAD REGISTERS
   // A head is current when its stamp equals the tick of the previous cycle, which is the stamp of the first request
   // now in B. Such a request replaces a valid current head when its transaction ID is lower, and one of a core with
-  // nothing outstanding sets the head directly. A recompute landing on the same core takes precedence, since it has
-  // merged the request.
+  // nothing outstanding sets the head directly. It also replaces a head left outstanding for 2^15 ticks or more,
+  // which the modulo comparison takes as the younger. A recompute landing on the same core takes precedence, since
+  // it has merged the request.
   logic [CORES-1:0]            head_valid;
   logic [CORES-1:0][15:0]      head_stamp;
   logic [CORES-1:0][TXN_W-1:0] head_txn;
@@ -461,6 +464,10 @@ module fpa_age_tracker
   assign land_current = request_merges ? ~tick_moved : stamp_current[bank_pick];
   assign land_stamp = request_merges ? b_stamp : s2_bank_stamp[bank_pick];
   assign land_txn = request_merges ? b_txn : {bank_pick, s2_bank_lane[bank_pick]};
+
+  logic request_older;   // the first request in B is older than its core's head
+
+  assign request_older = second_older(head_stamp[b_core], b_stamp);
 
   for (genvar core = 0; core < CORES; core++) begin : g_head
     logic             land_here;
@@ -476,7 +483,7 @@ module fpa_age_tracker
     assign request_here = b_valid
                         & (b_core == 6'(core))
                         & ~land_here
-                        & (b_idle | (valid & current & (b_txn < txn)));
+                        & (b_idle | (valid & current & (b_txn < txn)) | (valid & request_older));
     assign request_write[core] = request_here;
 
     fpa_clock_gate u_gate (

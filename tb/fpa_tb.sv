@@ -151,6 +151,7 @@ module fpa_tb;
   int ev_nakv;
   int ev_count_esc;
   int ev_age_esc;
+  int ev_age_maybe;   // escalations by age that the find-oldest lag allows with or without
   int ev_qfull;
   int ev_drain_lo;
   int ev_drain_hi;
@@ -408,6 +409,7 @@ module fpa_tb;
     ev_nakv = 0;
     ev_count_esc = 0;
     ev_age_esc = 0;
+    ev_age_maybe = 0;
     ev_qfull = 0;
     ev_drain_lo = 0;
     ev_drain_hi = 0;
@@ -796,6 +798,21 @@ module fpa_tb;
     return ticks_known && offset >= TICK_MARGIN && offset <= 256 - TICK_MARGIN;
   endfunction
 
+  // A stamp taken difference ticks before another is the older one while the difference modulo 2^16 is below 2^15.
+  function automatic bit tick_older(int difference, bit tie);
+    int modular = difference & 32'hffff;
+    return (modular != 0 && modular < 32768) || (modular == 0 && tie);
+  endfunction
+
+  // Whether a first request in cycle a is taken as older than one in cycle b, for every tick phase: 2 always, 1 for
+  // some phases, 0 never. An equal tick goes to a when tie is set.
+  function automatic int stamp_order(int a, int b, bit tie);
+    int d = b - a;
+    int low = d >= 0 ? d / 256 : -((255 - d) / 256);
+    int high = d % 256 == 0 ? low : low + 1;
+    return int'(tick_older(low, tie)) + int'(tick_older(high, tie));
+  endfunction
+
   function automatic int age_state(int core, int txn, int d);
     int id = core * 16 + txn;
     int f;
@@ -823,12 +840,12 @@ module fpa_tb;
       if (!live && !recent) continue;
       of = out_first[other];
       if (f_sure && tick_sure(of, o_tick)) begin
-        older = o_tick < f_tick || (o_tick == f_tick && (oc < core || (oc == core && other % 16 < txn)));
+        older = tick_older(f_tick - o_tick, oc < core || (oc == core && other % 16 < txn));
         if (older) certain = 0;
         if (live && (d - of >= LAG) && older) possible = 0;
       end else begin
-        if (!((of - f >= 256) || (f <= of && core < oc))) certain = 0;
-        if (live && (d - of >= LAG) && ((f - of >= 256) || (of <= f && oc < core))) possible = 0;
+        if (stamp_order(f, of, core < oc) != 2) certain = 0;
+        if (live && (d - of >= LAG) && stamp_order(of, f, oc < core) == 2) possible = 0;
       end
     end
     if (!possible) return 0;
@@ -1926,12 +1943,21 @@ module fpa_tb;
   endtask
 
   // CORE CYCLE
+  // In an idle stretch the scoring and the port models stop, and every output must stay quiet. It saves the few
+  // percent of simulation time that the scoring takes over millions of idle cycles.
+  bit idle_stretch;
+
   always @(posedge clk) begin
     cycle = cycle + 1;
-    score();
-    network_drive(cycle);
-    drain_drive(cycle);
-    directory_drive(cycle);
+    if (idle_stretch) begin
+      if (dir_vrd_valid !== 1'b0 || net_tx_valid !== 1'b0 || drn_rd_valid !== 1'b0 || dir_ready !== 1'b1)
+        fail("output active or dir_ready low in an idle stretch");
+    end else begin
+      score();
+      network_drive(cycle);
+      drain_drive(cycle);
+      directory_drive(cycle);
+    end
     if (cycle > watchdog) begin
       $display("ERROR cycle %0d: watchdog", cycle);
       $display("BENCH FAIL watchdog");
@@ -2205,7 +2231,9 @@ module fpa_tb;
         fail($sformatf("DRAINS reads %0d, expected %0d to %0d", data, ev_drain_lo, ev_drain_hi));
       else if (a == 8 && (data < ev_stale_lo || data > ev_stale_hi))
         fail($sformatf("STALE_ACKS reads %0d, expected %0d to %0d", data, ev_stale_lo, ev_stale_hi));
-      else if (a != 7 && a != 8 && data != expected[a])
+      else if (a == 5 && (data < ev_age_esc || data > ev_age_esc + ev_age_maybe))
+        fail($sformatf("AGE_ESCALATIONS reads %0d, expected %0d to %0d", data, ev_age_esc, ev_age_esc + ev_age_maybe));
+      else if (a != 5 && a != 7 && a != 8 && data != expected[a])
         fail($sformatf("%s reads %0d, expected %0d", names[a], data, expected[a]));
     end
   endtask
@@ -2544,6 +2572,42 @@ module fpa_tb;
     foreach (owners[i]) complete(owners[i] / 16, owners[i] % 16, 0);
     /* verilator unroll_disable */
     for (int i = 0; i < SLOTS; i++) complete(i, 1, 0);
+    complete_parked();
+    wait_no_pr(8000);
+
+    // Every position in turn as the head of a full queue, whose write position is the head's. The head's transaction
+    // completes once the queue has been full for eight cycles since another transaction's request, and its entry
+    // must be dropped, so that the next escalation is queued and not counted as a queue-full retry.
+    fill_slots(101);
+    /* verilator unroll_disable */
+    for (int half = 0; half < 2; half++) begin
+      /* verilator unroll_disable */
+      for (int i = 32 * half; i < 32 * half + 32; i++)
+        send_at(32 + i / 16, i % 16, random_line(), 4, cycle + 2 + i - 32 * half, PROCEED);
+      wait_cycles(40);
+      /* verilator unroll_disable */
+      for (int i = 32 * half; i < 32 * half + 32; i++) complete_at(32 + i / 16, i % 16, 1, cycle + 2 + i - 32 * half);
+      wait_cycles(40);
+    end
+    if (queue_list.size() != QUEUE) fail("bench: wait queue not full");
+    /* verilator unroll_disable */
+    for (int i = 0; i < QUEUE; i++) begin
+      p = queue_list[0];
+      complete(pr_core[p], pr_txn[p], 0);
+      wait_cycles(QUEUE_BOUND + 4);
+      expect_request(36 + i / 16, i % 16, random_line(), 4, PROCEED);
+      complete(36 + i / 16, i % 16, 1);
+      wait_cycles(8);
+    end
+    wait_cycles(8);
+    check_status();
+    check_counters();
+    /* verilator unroll_disable */
+    for (int i = 0; i < QUEUE; i++) complete(36 + i / 16, i % 16, 0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < SLOTS; i++) complete(i, 0, 0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < SLOTS; i++) complete(i, 1, 0);
   endtask
 
   // OWNER COMPLETION AT EACH STEP
@@ -2685,6 +2749,32 @@ module fpa_tb;
     expect_request(49, 1, line, 0, PROCEED);
     complete(48, 0, 0);
     wait_no_pr(3000);
+
+    // The owner completes one cycle after its retry, so the completion is decided in the cycle after its hold
+    // verdict's escalation by age loaded the priority escalation. The completion cancels it, and the token holder
+    // then proceeds. The lag of the find-oldest result allows the escalation to be counted or not.
+    complete_outstanding();
+    configure(3, 1, 200, 1);
+    line = row(38);
+    expect_request(50, 0, line, 4, PROCEED);
+    m = tx_taken[ident(50, 0)];
+    wait_cycles(260);
+    expect_request(51, 1, line, 4, PROCEED);
+    complete(51, 1, 1);
+    wait_until(m + 540);
+    m = cycle + 4;
+    send_at(50, 0, line, 4, m, HOLD);
+    complete_at(50, 0, 0, m + 1);
+    wait_verdict(50, 0);
+    ev_age_maybe++;
+    if (tx_taken[ident(50, 0)] != m || tx_cpl[ident(50, 0)] != m + 1)
+      fail($sformatf("bench: 50.0 retried in cycle %0d and completed in cycle %0d, planned for %0d and %0d",
+                     tx_taken[ident(50, 0)], tx_cpl[ident(50, 0)], m, m + 1));
+    wait_cycles(PRIORITY_BOUND + 4);
+    expect_request(51, 1, line, 4, PROCEED);
+    check_status();
+    complete(51, 1, 0);
+    expect_request(52, 0, line, 0, PROCEED);
   endtask
 
   // COMPLETION BETWEEN A TABLE READ AND ITS RESPONSE
@@ -3678,6 +3768,192 @@ module fpa_tb;
     wait_cycles(LAG + 2);
   endtask
 
+  // MERGED FIRST REQUEST AS A CURRENT HEAD
+  // x.2 is the only transaction of core x and completes in cycle m. x.9 is first requested in cycle m + 1, so that it
+  // reaches the head registers as the recompute started by the completion lands, with nothing else of x outstanding,
+  // and is merged into the result. x.4 is first requested seven cycles later in the same tick, and is then the head
+  // of x by its lower ID. Both lie clear of the measured tick boundary. x.4 is the slice's oldest, so it must escalate
+  // by age at a hold verdict, which the token holder's probe sees as a NAK. Runs after test_oldest_tick, in the same
+  // run.
+  task automatic test_oldest_current();
+    int x = 57;
+    int z = 58;
+    bit [49:0] line = row(56);
+    int start;
+    int m;
+    configure(3, 1, 200, 1);
+    expect_request(x, 2, row(57), 4, PROCEED);
+    while ((cycle + 5 - tick_base) % 256 != 60) wait_cycles(1);
+    m = cycle + 4;
+    complete_at(x, 2, 0, m);
+    send_at(x, 9, row(58), 4, m + 1, PROCEED);
+    send_at(x, 4, line, 4, m + 8, PROCEED);
+    wait_verdict(x, 9);
+    wait_verdict(x, 4);
+    start = tx_taken[ident(x, 4)];
+    if (tx_cpl[ident(x, 2)] != m || tx_taken[ident(x, 9)] != m + 1 || start != m + 8)
+      fail($sformatf("bench: %0d.2 completed in cycle %0d, %0d.9 and %0d.4 first requested in cycles %0d and %0d, planned for %0d, %0d and %0d",
+                     x, tx_cpl[ident(x, 2)], x, x, tx_taken[ident(x, 9)], start, m, m + 1, m + 8));
+    $display("oldest_current: %0d.2 completes in cycle %0d, %0d.9 first requested in cycle %0d, %0d.4 in cycle %0d",
+             x, m, x, m + 1, x, start);
+
+    // Token of z.1, a tick younger, on the line of x.4
+    wait_until(start + 260);
+    expect_request(z, 1, line, 4, PROCEED);
+    complete(z, 1, 1);
+
+    wait_until(start + 540);
+    expect_request(x, 4, line, 4, HOLD);
+    wait_cycles(PRIORITY_BOUND + 4);
+    expect_request(z, 1, line, 4, NAK);
+    if (tx_vcode[ident(z, 1)] == NAK)
+      $display("oldest_current: %0d.4 escalated by age at its hold verdict in cycle %0d; probe %0d.1 NAKed", x,
+               tx_vcycle[ident(x, 4)], z);
+    else
+      fail($sformatf("oldest_current: no escalation by age of %0d.4 at its hold verdict in cycle %0d, while %0d.9 of the same tick and a higher ID is outstanding; probe %0d.1 got verdict %0d",
+                     x, tx_vcycle[ident(x, 4)], x, z, tx_vcode[ident(z, 1)]));
+
+    // The completion frees the slot during its drain
+    complete(x, 4, 0);
+    wait_no_pr(2000);
+    expect_request(z, 1, line, 4, PROCEED);
+    complete_outstanding();
+    wait_cycles(LAG + 2);
+  endtask
+
+  // IDLE STRETCH
+  function automatic bit ports_quiet();
+    if (!model_idle() || !directory_idle() || net_ack_valid || drn_rsp_valid || tx_pending) return 0;
+    if (rsp_due.size() > 0 || ins_id.size() > 0 || inj_at.size() > 0) return 0;
+    /* verilator unroll_disable */
+    for (int c = 0; c < CORES; c++)
+      if (nq_count[c] != 0) return 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++)
+      if (rq_valid[i] || cr_valid[i] || ae_valid[i]) return 0;
+    return 1;
+  endfunction
+
+  // Runs to cycle at with the scoring off. The clock period rounds to whole picoseconds, so each delay is taken
+  // short by 1% and the last cycles are counted one by one.
+  task automatic idle_until(int at);
+    int step;
+    wait_cycles(8);
+    if (!ports_quiet()) fail("bench: idle stretch with work in flight");
+    idle_stretch = 1;
+    while (at - cycle > 1000) begin
+      step = at - cycle - 500 > 1000000 ? 1000000 : at - cycle - 500;
+      #(step * period_ns * 0.99);
+    end
+    wait_until(at);
+    idle_stretch = 0;
+  endtask
+
+  // STAMPS HALF THE TICK RANGE APART
+  // x.8 is first requested in tick 16 and stays outstanding through both sides. Ticks are compared modulo 2^16, so a
+  // stamp taken up to 2^15 ticks after that of x.8 is younger than it, and a later one is older. On the first side, just
+  // after tick 2^15, core x makes first requests in every stamp bank, three of them in x.8's bank, and one core at each
+  // level of the find-oldest tree makes one, so every compare on the path of x.8 meets a stamp with bit 15 set while that
+  // of x.8 is clear. A completion of x then recomputes its head. x.8 must be the slice's oldest: it escalates by age at a
+  // hold verdict, and the token holder's probe is NAKed by its slot. On the second side, x.10 is first requested more
+  // than 2^15 ticks after x.8, in the same bank, and is then the older of the two. It must escalate by age at a NAK
+  // verdict from x.8's slot, before any completion of x and again after a recompute of x, and take the line's slot once
+  // x.8 completes.
+  task automatic test_stamp_wrap();
+    int x = 21;
+    int z = 40;
+    int others [9] = '{20, 23, 22, 17, 29, 25, 5, 53, 37};
+    int family [6] = '{9, 10, 11, 1, 5, 13};
+    bit [49:0] line;
+    int old_first;
+    int new_first;
+    int data;
+    int p;
+    int limit;
+    boot();
+    load_lines();
+    configure(3, 1, 200, 1);
+    watchdog = rs_release + 256 * 32800 + 40000;
+    line = row(0);
+
+    // x.8, and nothing else until bit 15 of the tick count is set
+    wait_until(rs_release + 256 * 16 + 64);
+    expect_request(x, 8, line, 4, PROCEED);
+    old_first = tx_taken[ident(x, 8)];
+    idle_until(rs_release + 256 * 32769);
+    $display("stamp_wrap: %0d.8 first requested in cycle %0d, %0d cycles after the reset; first side from cycle %0d",
+             x, old_first, old_first - rs_release, cycle);
+
+    // First side. The others of x are x with bits 0, 1, 0-1, 2, 3, 2-3, 4, 5 and 4-5 flipped.
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) send_at(x, family[i], row(1 + i), 4, cycle + 2 + i, PROCEED);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 9; i++) send_at(others[i], 0, row(10 + i), 4, cycle + 8 + i, PROCEED);
+    send_at(x, 0, row(7), 4, cycle + 17, PROCEED);
+    wait_verdict(x, 0);
+    complete(x, 0, 0);
+    expect_request(z, 1, line, 4, PROCEED);
+    complete(z, 1, 1);
+    wait_cycles(LAG + 2);
+    expect_request(x, 8, line, 4, HOLD);
+    wait_cycles(PRIORITY_BOUND + 4);
+    expect_request(z, 1, line, 4, NAK);
+    if (tx_vcode[ident(z, 1)] == NAK)
+      $display("stamp_wrap: %0d.8 escalated by age at its hold verdict in cycle %0d, %0d ticks after its first request; probe %0d.1 NAKed",
+               x, tx_vcycle[ident(x, 8)], (tx_vcycle[ident(x, 8)] - old_first) / 256, z);
+    else
+      fail($sformatf("stamp_wrap: no escalation by age of %0d.8 at its hold verdict in cycle %0d, with stamps from just after tick 2^15 outstanding in core %0d and across the tree; probe %0d.1 got verdict %0d",
+                     x, tx_vcycle[ident(x, 8)], x, z, tx_vcode[ident(z, 1)]));
+    expect_request(x, 8, line, 4, PROCEED);
+    wait_active(x, 8, 3000);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) complete(x, family[i], 0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 9; i++) complete(others[i], 0, 0);
+    complete(z, 1, 0);
+
+    // Second side, before a recompute of x
+    wait_until(old_first + 256 * 32772);
+    expect_request(x, 10, line, 4, NAK);
+    new_first = tx_taken[ident(x, 10)];
+    wait_until(new_first + 540);
+    expect_request(x, 10, line, 4, NAK);
+    wait_cycles(PRIORITY_BOUND + 4);
+    reg_read(A_STATUS, data);
+    if (data[19])
+      $display("stamp_wrap: %0d.10, first requested %0d ticks after %0d.8, escalated by age at its NAK verdict in cycle %0d",
+               x, (new_first - old_first) / 256, x, tx_vcycle[ident(x, 10)]);
+    else
+      fail($sformatf("stamp_wrap: %0d.10, first requested in cycle %0d, %0d ticks after %0d.8, has no escalation by age at its NAK verdict in cycle %0d, with no completion of core %0d since its first request (STATUS %h)",
+                     x, new_first, (new_first - old_first) / 256, x, tx_vcycle[ident(x, 10)], x, data));
+    check_status();
+
+    // After a recompute of x
+    expect_request(x, 0, row(8), 4, PROCEED);
+    complete(x, 0, 0);
+    wait_cycles(LAG + 2);
+    expect_request(x, 10, line, 4, NAK);
+    wait_cycles(PRIORITY_BOUND + 4);
+    reg_read(A_STATUS, data);
+    if (!data[19])
+      fail($sformatf("stamp_wrap: %0d.10 has no escalation by age at its NAK verdict in cycle %0d, after a recompute of core %0d (STATUS %h)",
+                     x, tx_vcycle[ident(x, 10)], x, data));
+    check_status();
+
+    // x.8 completes, and the priority escalation of x.10 takes the line's slot
+    complete(x, 8, 0);
+    p = priority_pr;
+    limit = cycle + 2000;
+    while (p >= 0 && (pr_alloc_hi[p] == INF || pr_alloc_hi[p] >= cycle) && cycle < limit) wait_cycles(1);
+    expect_request(42, 0, line, 0, NAK);
+    expect_request(x, 10, line, 4, PROCEED);
+    wait_active(x, 10, 3000);
+    complete(x, 10, 0);
+    wait_no_pr(2000);
+    expect_request(42, 0, line, 0, PROCEED);
+    complete_outstanding();
+  endtask
+
   // REGISTER MAP
   task automatic test_registers();
     int unlisted [8] = '{12'h007, 12'h00F, 12'h01A, 12'h0FF, 12'h140, 12'h800, 12'hFFE, 12'hFFF};
@@ -3896,7 +4172,7 @@ module fpa_tb;
     #1;
     case (test)
       "workload", "review1", "review2", "review3", "review4", "review5", "core_reset", "reg_reset", "review9",
-      "oldest", "registers", "errors": ;
+      "oldest", "registers", "errors", "stamp_wrap": ;
       default: begin
         fail($sformatf("unknown test %s", test));
         test_done = 1;
@@ -3983,6 +4259,7 @@ module fpa_tb;
       test_oldest_burst();
       test_oldest_hold();
       test_oldest_tick();
+      test_oldest_current();
       test_done = 1;
     end
   end
@@ -3991,6 +4268,8 @@ module fpa_tb;
     #1;
     if (test == "registers") begin
       test_registers();
+      end_run();
+      test_errors();
       test_done = 1;
     end
   end
@@ -3999,6 +4278,14 @@ module fpa_tb;
     #1;
     if (test == "errors") begin
       test_errors();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "stamp_wrap") begin
+      test_stamp_wrap();
       test_done = 1;
     end
   end
