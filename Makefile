@@ -247,3 +247,4 @@ clean:
 FORCE:
 include flow/route.mk
 include flow/eco.mk
+include flow/views.mk

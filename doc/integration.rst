@@ -30,6 +30,98 @@ Views
 
 Each timing model is written in an OpenROAD session with only its own corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models come from the functional SDC without its `set_driving_cell`, so the top's own drivers are not counted twice. Clocks are propagated, so the models include the block's clock insertion delay.
 
+Checks of the views
+-------------------
+
+`make views` and `make eco-views` read every view back as soon as it is written, with `scripts/check_views.py`, and fail when a check fails or cannot run. `make check-views` and `make check-eco-views` run the same checks on the views as they stand. `make check-views-selftest` and `make check-eco-views-selftest` run them on copies with one fault planted in each, and pass only when every fault fails its own check and names the spoiled port, pin or file.
+
+Each views folder holds `manifest.txt`, written by `scripts/views_manifest.py`. It names the git commit, the run (`VIEWS_RUN=NAME` on the make line, or else the date of the database), the database with its sha256, the clocks and parasitics that the views were written with and the tool versions, and it lists every file with its size and sha256.
+
+There is one SPEF for each level. Sign-off extracts once for each rule set and times every corner on that set's SPEF, and both configurations give SS, TT and FF the same rules: the kit's `rcx_patterns.rules` for `fpa` and the updated copy for `fpa_eco`. The manifest generator stops when a configuration names a second rule set, or when the SPEF was extracted with other rules than sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - views present, manifest
+     - a view is missing, or a file is not listed or differs from its size or sha256 in the manifest
+   * - ports
+     - the LEF, the netlist and the three models disagree on a port or its direction, or the models' arcs differ between corners
+   * - GDS against the LEF, in KLayout
+     - the `DIEAREA` outline differs from the LEF's size, a pin shape differs from the LEF's rectangles, or a pin label is missing, doubled or outside its pin
+   * - netlist, SPEF and SDC in `sta`, each mode at each corner
+     - the SPEF does not read, a net with loads has no parasitics, or the SDC reads with an error or a warning. Setup and hold WNS and TNS are printed and left to sign-off to judge.
+   * - model in a top, in OpenROAD
+     - a top netlist, written at run time into the check's work folder, does not link with the LEF and one model, or gives no timing at the block's ports
+   * - Liberty against flat timing, at each corner
+     - at a port of `dir_`, `net_`, `drn_` or `reg_`, the model's figure differs from the flat timing of the views' own netlist and SPEF by more than the tolerance below
+
+For the comparison, both sides are timed as `write_timing_model` times the block: no derate, no clock uncertainty and no driving cell. The top has zero port delays and propagated clocks. With ideal clocks, OpenSTA moves the block's clock pin earlier by the model's `max_clock_tree_path`, so that the block's registers see the ideal edge. Every port of the four interfaces is compared, the check prints a few of each, and `figures_CORNER.tsv` in the work folder holds them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At
+     - Model
+     - Flat
+     - Tolerance
+   * - setup
+     - inputs
+     - the period less the top's setup slack
+     - the period less the latest arrival at the port that still meets setup, from the edge at `clk`
+     - 1.0 ps
+   * - hold
+     - inputs
+     - the top's hold slack, negated
+     - the earliest arrival at the port that still meets hold
+     - 1.0 ps
+   * - late
+     - outputs
+     - latest clock-to-output
+     - latest arrival at the port
+     - 10 ps
+   * - early
+     - outputs
+     - the arc's earlier transition
+     - earliest arrival at the port
+     - none
+
+Setup and hold come out exact. The model's clock-to-output is its output driver taken at the top's load alone, which drops part of the wire behind the driver, so it reads a few picoseconds early on a long output wire. The model has one clock-to-output arc, the latest, so a top sees each output later at its receivers than it comes. That is hold the top would count and does not have, and a top that times the models must keep that much hold margin at the receivers of `fpa`'s outputs, or time the block flat.
+
+The models carry no on-chip variation, because `write_timing_model` sets the SDC's derates aside. The check's last column gives the flat figure with the 5% derates. At the inputs, the gap is about 5% of the path inside the block plus 5% of the capture clock's insertion delay. With the 345 ps of insertion at SS in the third release run, that is at least 17 ps, an estimate, since the check has not run on a routed layout. A top that times the models must add it or time the block flat.
+
+The SDCs source `/opt/signoff/sdc.tcl` for the port budgets, so a top that reads them needs that file.
+
+`make views-placed` writes and checks the same views from a copy of the placed database in `build/views_dev/fpa/`, with the placement estimate for parasitics and ideal clocks. This is the only input that the checks have run on so far, and every planted fault was caught there. The largest differences were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - setup
+     - hold
+     - late
+     - early
+   * - SS
+     - 0.00 ps
+     - 0.00 ps
+     - -4.6 ps
+     - +14.9 ps
+   * - TT
+     - 0.00 ps
+     - 0.00 ps
+     - -5.1 ps
+     - +9.7 ps
+   * - FF
+     - 0.00 ps
+     - 0.00 ps
+     - -5.7 ps
+     - +6.6 ps
+
+The placement estimate leaves the clock nets without parasitics, so the placed check lets those pass with a note, and the tolerances have not yet been seen on a routed layout of either level.
+
 Outline, pins and supplies
 --------------------------
 

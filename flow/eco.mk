@@ -91,9 +91,6 @@ $(ECO_DIR)/finish.inputs: $(ECO_DIR)/5_route_eco.odb FORCE
 $(ECO_DIR)/final.gds: $(ECO_DIR)/finish.inputs
 	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) TECH_DIR=$(KIT_DIR)/tech FINISH_STAGE=5_route_eco $(OPENROAD) flow/finish.tcl,finish)
 
-eco-views: $(ECO_DIR)/final.gds
-	$(call write_views,$(ECO_DIR),$(KIT_DIR)/tech,$(ECO_HOME),fpa_eco)
-
 # ECO CHECK
 # The ECO stages write the replacement list and the slacks of the capacitance update alone into
 # their reports.

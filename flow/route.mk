@@ -100,23 +100,3 @@ check-scan-selftest: $(FLOW_DIR)/final.gds
 	@grep -q "^FAIL  chain" $(SELFTEST_DIR)/broken_chain.log || { cat $(SELFTEST_DIR)/broken_chain.log; \
 	  echo "check_scan failed on the broken chain without naming it"; exit 1; }
 	@echo "check_scan self-test: the broken chain was caught"
-
-# HAND-OFF VIEWS
-# The abstract and a timing model for each corner, with copies of the GDS, netlist, parasitics
-# and constraints. Arguments: flow folder, run-time Liberty folder, FLOW_HOME, name.
-define write_views
-	@mkdir -p $(1)/views $(1)/logs
-	@for corner in SS TT FF; do \
-	  echo "views: $(4) $$corner"; \
-	  CORNER=$$corner FLOW_DIR=$(1) TECH_DIR=$(2) FLOW_HOME=$(3) $(OPENROAD) flow/views.tcl \
-	    > $(1)/logs/views_$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
-	done
-	cp $(1)/final.gds $(1)/views/$(4).gds
-	cp $(1)/final.v $(1)/views/$(4).v
-	cp $(1)/final.spef $(1)/views/$(4).spef
-	cp constraints/fpa.func.sdc constraints/fpa.shift.sdc $(1)/views/
-	ls -l $(1)/views
-endef
-
-views: $(FLOW_DIR)/final.gds
-	$(call write_views,$(FLOW_DIR),$(TECH_DIR),$(FLOW_HOME),fpa)

@@ -2,9 +2,9 @@ source flow/fpa/setup.tcl
 if {[info exists ::env(FLOW_DIR)]} {set flow_dir $::env(FLOW_DIR)}
 if {[info exists ::env(TECH_DIR)]} {set tech_dir $::env(TECH_DIR)}
 source flow/common.tcl
-set ::clock_tree_built 1
 set corner $::env(CORNER)
-set views_dir $flow_dir/views
+set stage $::env(VIEWS_STAGE)
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 # ONE CORNER
@@ -27,11 +27,19 @@ foreach vt $repair_vts {
 foreach macro $macro_masters {
   read_liberty $tech_dir/$corner/$macro.lib
 }
-read_db $flow_dir/final.odb
+read_db $flow_dir/$stage.odb
+
+# The SPEF comes before the SDC, whose port budgets count from the registers' mean clock arrival
+# as it is measured while the SDC is read.
+read_spef $flow_dir/$stage.spef
 
 # CONSTRAINTS
 # The models come from the functional SDC without its input driving cells, since the model
-# would otherwise count the driver's delay into every arc from a port.
+# would otherwise count the driver's delay into every arc from a port. A placed database has
+# no clock tree yet, so its clocks stay ideal.
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+}
 set sdc_copy $views_dir/$design_name.model.sdc
 set source_handle [open constraints/$design_name.func.sdc]
 set copy_handle [open $sdc_copy w]
@@ -43,8 +51,9 @@ foreach line [split [read $source_handle] "\n"] {
 close $source_handle
 close $copy_handle
 read_sdc $sdc_copy
-set_propagated_clock [all_clocks]
-read_spef $flow_dir/final.spef
+if {$stage eq "final"} {
+  set_propagated_clock [all_clocks]
+}
 
 # VIEWS
 write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib

@@ -1,0 +1,122 @@
+# HAND-OFF VIEWS
+# Each level's views come from its finished layout: the GDS, netlist and SPEF that the finish
+# stage wrote, the abstract, a timing model for each corner, the SDC of each mode and a manifest.
+# They are read back at once, so that a hand-off never leaves with a view that does not read.
+VIEWS_CORNERS := SS TT FF
+VIEWS_THREADS := 4
+VIEWS_OPENROAD := openroad -no_init -exit -threads $(VIEWS_THREADS)
+VIEWS_CHECK := $(PYTHON_EXE) scripts/check_views.py --jobs $(VIEWS_THREADS)
+VIEWS_RUN ?=
+
+.PHONY: views eco-views check-views check-eco-views check-views-selftest check-eco-views-selftest \
+  views-placed check-views-placed check-views-placed-selftest
+
+# Arguments: flow folder, stage, run-time Liberty folder, FLOW_HOME, level, sign-off
+# configuration, clocks (propagated or ideal) and the SPEF's extraction rules, which an
+# estimate has none of.
+define write_views
+	@rm -rf $(1)/views; mkdir -p $(1)/views $(1)/logs
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "views: $(5) $$corner"; \
+	  CORNER=$$corner VIEWS_STAGE=$(2) VIEWS_DIR=$(1)/views FLOW_DIR=$(1) TECH_DIR=$(3) FLOW_HOME=$(4) \
+	    $(VIEWS_OPENROAD) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(1)/$(2).gds $(1)/views/$(5).gds
+	cp $(1)/$(2).v $(1)/views/$(5).v
+	cp $(1)/$(2).spef $(1)/views/$(5).spef
+	cp constraints/fpa.func.sdc constraints/fpa.shift.sdc $(1)/views/
+	python3 scripts/views_manifest.py --views $(1)/views --level $(5) --database $(1)/$(2).odb \
+	  --signoff $(6) --run "$(VIEWS_RUN)" --clocks $(7) $(if $(8),--rules $(8))
+	ls -l $(1)/views
+endef
+
+# Arguments: views folder, level, run-time Liberty folder, FLOW_HOME, work folder
+define check_views
+	$(VIEWS_CHECK) --views $(1) --level $(2) --tech $(3) --flow-home $(4) --work $(5)
+endef
+
+# SELF-TEST
+# Each check must fail on a copy of the views with one fault, and name the fault. The copy's
+# manifest is brought up to date, except where the manifest itself is the fault, so that the
+# other checks pass. Arguments: views folder, level, run-time Liberty folder, FLOW_HOME,
+# self-test folder.
+define views_fault
+	@echo "check_views self-test: $(6)"
+	@rm -rf $(5)/$(6) $(5)/$(6).work
+	@$(PYTHON_EXE) scripts/views_spoil.py --views $(1) --level $(2) --out $(5)/$(6) $(6)
+	@if $(VIEWS_CHECK) --views $(5)/$(6) --level $(2) --tech $(3) --flow-home $(4) --work $(5)/$(6).work \
+	    > $(5)/$(6).log 2>&1; then cat $(5)/$(6).log; echo "check_views passed on $(6)"; exit 1; fi
+	@grep -q "^FAIL  $(7)" $(5)/$(6).log || { cat $(5)/$(6).log; \
+	  echo "check_views failed on $(6) without: FAIL  $(7)"; exit 1; }
+	@grep -A20 "^FAIL  $(7)" $(5)/$(6).log | grep -q -F "$(8)" || { cat $(5)/$(6).log; \
+	  echo "check_views failed on $(6) without naming $(8)"; exit 1; }
+	@grep "^FAIL" $(5)/$(6).log | sed 's/^/    /'
+endef
+
+define check_views_selftest
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),manifest_stale,manifest lists every view,fpa.shift.sdc)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),model_missing,views present,fpa_FF.lib)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),netlist_port_renamed,LEF$(comma) netlist and models,reg_we)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),lef_pin_moved,GDS pin shapes match the LEF,dir_req_valid)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),gds_outline_grown,GDS outline matches the LEF,outline)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),gds_label_missing,GDS pin labels match the LEF,drn_rd_valid: no label)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),liberty_cell_renamed,model links and times in a top (TT),cell)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),liberty_arc_changed,Liberty against flat timing (SS),dir_req_valid setup)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),spef_cut,netlist$(comma) SPEF and SDC in sta (func SS),SPEF)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),sdc_unknown_port,netlist$(comma) SPEF and SDC in sta (shift FF),no_such_port)
+	@echo "check_views self-test: every fault caught"
+endef
+
+# FPA
+FPA_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+views: $(FLOW_DIR)/final.gds
+	$(call write_views,$(FLOW_DIR),final,$(TECH_DIR),$(FLOW_HOME),fpa,signoff/fpa.toml,propagated,$(FPA_RULES))
+	$(call check_views,$(FLOW_DIR)/views,fpa,$(TECH_DIR),$(FLOW_HOME),$(FLOW_DIR)/views_check)
+
+check-views:
+	$(call check_views,$(FLOW_DIR)/views,fpa,$(TECH_DIR),$(FLOW_HOME),$(FLOW_DIR)/views_check)
+
+check-views-selftest:
+	@mkdir -p $(FLOW_DIR)/views_selftest
+	$(call check_views_selftest,$(FLOW_DIR)/views,fpa,$(TECH_DIR),$(FLOW_HOME),$(FLOW_DIR)/views_selftest)
+
+# FPA_ECO
+# The ECO's views are timed on the updated kit: its Liberty folder, and FLOW_HOME for the LEF,
+# the layer map and the extraction rules.
+ECO_RULES = $(ECO_HOME)/platforms/asap7/rcx_patterns.rules
+
+eco-views: $(ECO_DIR)/final.gds
+	$(call write_views,$(ECO_DIR),final,$(KIT_DIR)/tech,$(ECO_HOME),fpa_eco,signoff/fpa_eco.toml,propagated,$(ECO_RULES))
+	$(call check_views,$(ECO_DIR)/views,fpa_eco,$(KIT_DIR)/tech,$(ECO_HOME),$(ECO_DIR)/views_check)
+
+check-eco-views:
+	$(call check_views,$(ECO_DIR)/views,fpa_eco,$(KIT_DIR)/tech,$(ECO_HOME),$(ECO_DIR)/views_check)
+
+check-eco-views-selftest:
+	@mkdir -p $(ECO_DIR)/views_selftest
+	$(call check_views_selftest,$(ECO_DIR)/views,fpa_eco,$(KIT_DIR)/tech,$(ECO_HOME),$(ECO_DIR)/views_selftest)
+
+# PLACED VIEWS
+# The same views and checks on a copy of the placed database, with the placement estimate for
+# parasitics and ideal clocks, so that the scripts can run before a routed layout exists. Their
+# figures are estimates and are not handed off. The database is copied, not made, so this never
+# starts a flow stage.
+PLACED_DIR := build/views_dev/fpa
+PLACED_ODB ?= $(FLOW_DIR)/3_place.odb
+
+views-placed:
+	@test -f $(PLACED_ODB) || { echo "views-placed: $(PLACED_ODB) is missing"; exit 1; }
+	@mkdir -p $(PLACED_DIR)/logs
+	cp -p $(PLACED_ODB) $(PLACED_DIR)/3_place.odb
+	FLOW_DIR=$(PLACED_DIR) TECH_DIR=$(TECH_DIR) $(VIEWS_OPENROAD) scripts/views_placed.tcl > $(PLACED_DIR)/logs/placed.log 2>&1 \
+	  || { tail -20 $(PLACED_DIR)/logs/placed.log; exit 1; }
+	$(call write_views,$(PLACED_DIR),3_place,$(TECH_DIR),$(FLOW_HOME),fpa,signoff/fpa.toml,ideal,)
+	$(call check_views,$(PLACED_DIR)/views,fpa,$(TECH_DIR),$(FLOW_HOME),$(PLACED_DIR)/views_check)
+
+check-views-placed:
+	$(call check_views,$(PLACED_DIR)/views,fpa,$(TECH_DIR),$(FLOW_HOME),$(PLACED_DIR)/views_check)
+
+check-views-placed-selftest:
+	@mkdir -p $(PLACED_DIR)/views_selftest
+	$(call check_views_selftest,$(PLACED_DIR)/views,fpa,$(TECH_DIR),$(FLOW_HOME),$(PLACED_DIR)/views_selftest)
