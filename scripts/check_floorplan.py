@@ -148,8 +148,10 @@ def wire_shapes(net):
         while paths.getNextShape(item):
             shape = item.shape
             if shape.isVia():
-                for box in odb.dbShape_getViaBoxes(shape):
-                    yield box.getTechLayer(), box
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                for box in via.getBoxes():
+                    yield box.getTechLayer(), odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
             else:
                 yield shape.getTechLayer(), shape.getBox()
 
