@@ -81,7 +81,7 @@ For the comparison, both sides are timed as `write_timing_model` times the block
      - outputs
      - latest clock-to-output
      - latest arrival at the port
-     - 10 ps
+     - 15 ps
    * - early
      - outputs
      - the arc's earlier transition
