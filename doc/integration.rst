@@ -141,7 +141,7 @@ The die is 177.822 x 133.380 um and the core 173.502 x 129.060 um, 2.16 um insid
    * - west
      - `reg_`, `scan_`, `clk`, `reg_clk`, `rst_n`, `reg_rst_n`
 
-Signals use M1 to M7. `VDD` and `VSS` are the M8 and M9 straps, 1.6 um wide at a 10.8 um pitch (each net every 10.8 um, the first 3.0 um from the core's edge), and the top connects to them from above. Static IR drop inside the block, with ideal supplies on the M9 straps, was 1.96% on VDD and 2.40% on VSS in the third release run (record "Third release run"); the top's own drop comes on top of that. The monitor keep-out spans x 44.456 to 80.020 um and y 36.680 to 70.025 um in die coordinates (20% of the die width by 25% of its height, centred 35% from the west edge and 40% up from the south edge). It has no M1 to M3 shapes, and no cells within its 2 um halo, so the monitor can be placed there.
+Signals use M1 to M7. `VDD` and `VSS` are the M8 and M9 straps, 1.6 um wide at a 10.8 um pitch (each net every 10.8 um, the first 3.0 um from the core's edge), and the top connects to them from above. The block's own static IR drop, with ideal supplies on the M9 straps, is given for each level in the hand-off note. The requirement's 2.5% per rail holds for the block alone, and the top's drop adds to it, so the top and the block share that budget. The monitor keep-out spans x 44.456 to 80.020 um and y 36.680 to 70.025 um in die coordinates (20% of the die width by 25% of its height, centred 35% from the west edge and 40% up from the south edge). It has no M1 to M3 shapes, and no cells within its 2 um halo, so the monitor can be placed there.
 
 Clocks and modes
 ----------------
@@ -151,11 +151,9 @@ Clocks and modes
 Timing at the ports
 -------------------
 
-Every `dir_` input is registered at the edge and every `dir_` output comes from a flop, with budgets of 390 ps outside the block for the directory pipeline, 500 ps for the drain interface, 610 ps for the network link and 45% of the period for the register port. The budgets count from the mean clock arrival at the registers, so the top must balance its clock to the block's insertion delay, which the timing models carry. Resets have no input delay and are bounded by `set_max_delay` of 1.111 ns inside the block. The block's insertion delay on `core_clk` was 345 ps at SS, 250 ps at TT and 197 ps at FF in the third release run, with 28 ps of skew among the port registers at SS.
-
-Inside the block, hold at FF has 1.5 ps to spare on the fourth release build (`signoff`'s slack check), and setup at SS 10.0 ps. A top that times the block flat, with its own parasitics around it, should check hold inside the block again rather than rely on the models.
+Every `dir_` input is registered at the edge and every `dir_` output comes from a flop, with budgets of 390 ps outside the block for the directory pipeline, 500 ps for the drain interface, 610 ps for the network link and 45% of the period for the register port. The budgets count from the mean clock arrival at the registers, so the top must balance its clock to the block's insertion delay, which the timing models carry. Resets have no input delay and are bounded by `set_max_delay` of 1.111 ns inside the block. The hand-off note gives the block's insertion delay on `core_clk` at each corner and the skew among its port registers, and the slack inside the block at every corner and mode. A top that times the block flat, with its own parasitics around it, should check hold inside the block again rather than rely on the models.
 
 Kit-update ECO
 --------------
 
-The frozen synthesized netlist holds 1,514 instances of the cells that the kit update bans (AOI211x1, AOI221x1, AOI22x1 and OAI22x1, in LVT and RVT). In the routed layout, timing repair had turned one OAI22x1 into SLVT, and its replacement takes the LVT inverter, because the update also bans the SLVT INVx1. The netlist before the synthesis change of commit d795e07 held 1,559, and its globally routed database of the second release run held the same 1,559, so the stages after synthesis add none. The ECO replaces each by its AND-OR or OR-AND twin and an inverter, so it leaves no banned instance, and it changes at most 3% of the other instances. `make check-eco` reports the banned-instance count before and after, the changed share, and the worst-slack change that the capacitance update alone causes on the frozen layout. In the third release run (record "Third release run"), the capacitance update alone took setup at SS from +10.0 ps to -17.9 ps (27.9 ps worse) and hold at FF from -2.8 ps to -4.1 ps on the routed `fpa`, and the ECO stage replaced all 1,514 banned instances with 0.47% of the other cells changed, to an estimate of +15.1 ps setup at SS and +5.0 ps hold at FF before its detailed route. On the layout of the fourth release build, which differs from the third run's only by three delay cells on their slower twins, `make signoff` found the capacitance update alone to take setup at SS from +10.0 ps to -17.9 ps and hold at FF from +1.5 ps to +2.3 ps, and the ECO stage made the same replacements and changes to the same estimate (record "make signoff on the fourth release build"), and its detailed route ended with no violation after 4 h 40 min on eight threads, but the routed layout could not be read back on the updated LEF, because that SLVT gate had been given an SLVT INVx1 (mended since). Run again with that mended, at commit bd6ef7c (record "The ECO of the fourth release build, run again"), the ECO made the same replacements and changes and routed with no violation in 2 h 58 min on fourteen threads. Extraction of the routed ECO read setup -36.7 ps at SS, 51.8 ps less than the estimate, whose session had no parasitics for the rerouted nets; the routed timing stage then swapped 292 cells to faster Vt twins without new wires, so that 0.90% of the other instances had changed in all. The whole `signoff run signoff/fpa_eco.toml` ended SIGNOFF PASS with setup +0.37 ps at SS and hold +3.0 ps at FF, and the `fpa_eco` views were written from that layout. The setup margin at SS is thin: a top that reads `fpa_eco` at SS should not expect more than that from its paths inside the block. On the development layout (record "First whole sign-off run on a routed layout"), the capacitance update alone took setup at SS from -17.5 ps to -47.9 ps (30.4 ps worse) and hold at FF from -0.9 ps to -1.6 ps, so the ECO's repair has about 30 ps of setup to recover on top of the replacements. On a copy of a globally routed database, the ECO changed 1.46% of the cells beyond the replacements and ended at +2.7 ps setup at SS.
+The kit update bans the 4- and 5-input AOI and OAI gates in every Vt and five SLVT inverters and buffers ("Kit update"). The frozen synthesized netlist holds such gates (AOI211x1, AOI221x1, AOI22x1 and OAI22x1, in LVT and RVT), and timing repair after placement adds none, since those cells are barred from it. The ECO replaces each banned gate by its AND-OR or OR-AND twin and an inverter, and a banned SLVT inverter or buffer by its LVT twin of the same outline, so it leaves no banned instance. It then repairs timing on the updated rules with at most 3% of the other instances added, removed or resized, and reroutes the changed nets. The regfile placement, the pins and the power grid do not change. `make check-eco` reports the banned-instance count before and after, the changed share, and the worst-slack change that the capacitance update alone causes on the frozen layout; the hand-off note gives those figures for the release build.

@@ -105,4 +105,4 @@ Running
 
 Each takes one to two minutes on one thread. The update is deterministic and rewrites only files whose content changed. `check_kit_update.py` compares the updated kit with the installed one. It holds every Liberty and LEF under `build/kit_update/` to be free of banned cells, which it recognizes by name independently of the update's function test. Every other cell must match the installed one character for character, in the same order, and the text outside the cells must be unchanged too. Every scaled capacitance must equal the installed value times its factor, and every other value and line must be unchanged. The self-test runs the check on a linked copy of the kit and then on eleven spoiled copies (a banned cell put back in a Liberty, a run-time copy and a LEF, a kept cell changed or removed, wrong factors, a changed resistance, a scaled M8 rule and a missing rules file). It passes only if the good copy passes and every spoiled one fails with the expected message.
 
-The updated kit has been read by OpenROAD (LEF, Liberty and `setRC.tcl`) and its rules file by OpenRCX. The ECO level has been built and signed off on it: `signoff run signoff/fpa_eco.toml` ended SIGNOFF PASS on the ECO of the fourth release build at commit bd6ef7c (record "The ECO of the fourth release build, run again").
+The updated kit is read by OpenROAD (LEF, Liberty and `setRC.tcl`) and its rules file by OpenRCX, in the ECO stages and in `signoff run signoff/fpa_eco.toml`.

@@ -72,3 +72,52 @@ Parasitics of the ECO's changed nets
 ------------------------------------
 
 The ECO read the capacitance stage's extraction and then replaced cells, and the nets of every new or moved cell lost their parasitics. On the placed database of commit 7dc7dcb, with a global-route estimate standing in for the extraction, the same sequence left 1,541 drivers unannotated and 5,462 partly annotated, and read setup at -8.3 ps. With the changed nets' own global-route estimate merged in (`scripts/merge_spef.py`), every driver but the 27 port and constant nets was annotated and setup read -47.6 ps, so the old sequence was 39 ps optimistic. The routed ECO of the fourth release build had read 52 ps better before its route than after it. Repair on the merged parasitics then ran without error, and a second reading of the merged files gave the same slack. The ECO stage now does this on its own database. It has not yet run on a routed layout.
+
+First closure build
+-------------------
+
+A clean clone of commit c6b5695 ran `make signoff RECORD=--record` on this machine, with eight threads for the flow and fourteen for detailed routing. It was brought to commit 63fb100 during detailed routing. The changes between the two touch only the ECO's stages, so no stage of `fpa` ran twice or from other content. The build was stopped once `fpa` was filled and streamed, because the bench run for the stamp compare's sign bit had then found a fault in the RTL (see "Verification plan"), so every layout of this build is superseded. It is kept here for its route times and the checks that ran on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan
+     - 40 + 9 s
+     -
+   * - global placement, placement
+     - 301 + 65 s
+     - 61,419 instances, setup +31.0 ps at SS
+   * - scan, clock trees
+     - 54 + 309 s
+     - setup +1.3 ps, hold +4.9 ps at SS and +3.6 ps at FF
+   * - global routing and three rounds of repair
+     - 662 s
+     - no overflow, 603,895 um; setup -705.4 ps before repair and +11.2 ps after, hold +8.9 and +5.0 ps; 67,959 instances, 2.41% SLVT
+   * - the router's first pass
+     - 737 s (11 min 37 s of routing)
+     - 18,895 violations, 479,389 um, 773,322 vias; extracted setup +2.1 ps, hold +0.9 ps at SS and -9.6 ps at FF
+   * - timing stage
+     - 155 s
+     - 110 cells changed, 215 nets left without wires; estimate +15.8 ps setup, +8.5 and +5.0 ps hold
+   * - second full pass and repair passes
+     - 3,066 s
+     - 16,519 violations after the full pass (19 min), then 4,194, 141, 2, 10 and 0
+   * - routed timing stage, fill and streaming
+     - 59 + 44 + 126 s
+     - 15 cells on slower twins; setup +11.4 ps at SS, hold +7.1 ps at SS and -3.1 ps at FF
+   * - `fpa` in all
+     - 5,629 s
+     -
+
+Detailed routing took 66 minutes in all, against 4 h 13 min for the third release run on fourteen threads. Most of that gain is the machine, whose synthesis also took 40 s against 179 s. The first pass left as many violations as the earlier runs at the same layer adjustments (18,895 against 18,526), mostly eolKeepOut (5,175) and recheck (3,116) on M2, recheck (2,399) and metal spacing (909) on M3. So the free site right of every cell did not reduce them, and their cause lies inside the cells' pin access rather than between neighbours. The full pass that now follows the timing stage keeps the worker boundaries of the first pass and removed only 13% of the violations, where the router's own second pass, with its boundaries moved, had removed 85%. The repair passes then cleared 16,519 violations in 40 minutes.
+
+The one hold miss at FF (-3.1 ps) ran from `u_req.line_r0[40]_reg` through an RVT inverter to the address replica `req_r1_line_rep[140]_reg`, whose clock arrives 51 ps after the launching register's. The timing stage had left it at +5.0 ps, and the later passes lengthened its wire. The inverter has no slower twin, so the routed timing stage could not mend it. The timing stage now mends hold to 15 ps.
+
+Checks on this layout, all outside `make signoff`, which was stopped before them:
+
+- The floorplan check passed every item on the routed block: keep-out with 1,844,297 M1 to M3 shapes tested, 67,897 instances (+0.6% from the plan), 2.40% SLVT. With an M2 wire planted in the keep-out's west strip it failed on that wire.
+- `signoff run signoff/fpa.toml --only power,ir`: 91.64 mW at TT, IR drop 1.34% on VDD and 1.47% on VSS, both worst at the drain log on the north edge (1.96% and 2.40% in the third release run).
+- The views and their read-back checks, run by hand from a copy of the routed files: every check passed but the models' latest clock-to-output at SS, which read up to 12.2 ps later than flat timing at the `dir_` outputs (5.5 ps at FF). Setup and hold at the inputs agreed exactly.
