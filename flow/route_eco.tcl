@@ -16,7 +16,10 @@ file mkdir $flow_dir/reports
 # about 50 minutes. Here a cell on each failing path gets its slower twin of the same footprint:
 # an LVT cell becomes RVT, an SLVT one LVT. The twins have the same outline and pins, so every
 # wire stays as routed and the extraction stays valid. A cell is swapped only while every setup
-# path through it keeps the floor below at SS. Setup misses at SS are mended the other way, by a
+# path through it keeps the floor below at SS. Where no gate of a path has a slower twin, as with
+# the RVT inverter between a port register and an address replica that missed by 3.1 ps at FF in
+# the first closure build, the launching register takes its own (record "Closure build"). Setup
+# misses at SS are mended the other way, by a
 # faster twin (RVT to LVT, LVT to SLVT) where hold through the cell keeps its own floor at
 # both corners. The ECO level runs this stage too, and the kit update bans some SLVT cells,
 # whose masters are missing from its LEF, so those cells keep their Vt. Make runs
@@ -101,7 +104,7 @@ proc swap_on_paths {paths direction} {
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
       set master [$inst getMaster]
-      if {[$master isSequential]} continue
+      if {[$master isSequential] && $direction ne "slower"} continue
       set twin_name [vt_twin [$master getName] $direction]
       if {$twin_name eq ""} continue
       set twin [$db findMaster $twin_name]

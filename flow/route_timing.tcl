@@ -10,10 +10,6 @@ set ::clock_tree_built 1
 file mkdir $flow_dir/reports
 set routed_setup_margin 10                ;# ps, against the extracted parasitics
 set routed_setup_passes 10
-# The router's later passes took 8.1 ps of hold at FF from a port register to an address replica
-# that this stage had left at +5.0 ps, and no twin of its RVT inverter could win it back (record
-# "Closure build"). Hold is mended here to a wider margin than elsewhere for that reason.
-set routed_hold_margin 15                 ;# ps, at SS and FF
 
 # Timing repair on the extracted parasitics of the router's full passes, before its repair
 # passes. The first development route missed setup at SS by 18 ps after extraction, where global
@@ -97,7 +93,6 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $routed_setup_margin -sequence "vt_swap,sizeup,swap" \
   -max_passes $routed_setup_passes
 restore_banned_cells
-set hold_margin $routed_hold_margin
 mend_hold
 
 # The clock buffers come last, because the nets that they split lose their extracted parasitics
