@@ -101,7 +101,8 @@ proc swap_on_paths {paths direction} {
   foreach outputs $paths {
     foreach pin_name $outputs {
       set pin [get_pins $pin_name]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      # The database spells bus bits with escaped brackets, so the cell is mapped, not looked up.
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
       set master [$inst getMaster]
       if {[$master isSequential] && $direction ne "slower"} continue
