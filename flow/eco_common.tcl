@@ -14,10 +14,7 @@ proc replace_banned_cells {list_path} {
   foreach inst [$block getInsts] {
     if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> cell vt]} continue
     if {$vt eq "SL" && $cell in $banned_slvt} {
-      set old_master [[$inst getMaster] getName]
-      $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_L]
-      puts $handle "[$inst getName] $old_master [$inst getName]:${cell}_ASAP7_75t_L"
-      lappend replaced $inst
+      lappend replaced [replace_with_twin $inst ${cell}_ASAP7_75t_L $handle]
       continue
     }
     if {![dict exists $banned_replacements $cell]} continue
@@ -25,6 +22,37 @@ proc replace_banned_cells {list_path} {
   }
   close $handle
   return [llength $replaced]
+}
+
+# A banned SLVT inverter or buffer becomes a new instance of its LVT twin, of the same name and
+# place. Swapping the master in place crashes the timer, which has no Liberty cell for the banned
+# master on the updated kit.
+proc replace_with_twin {inst twin_name handle} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set old_master [[$inst getMaster] getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set status [$inst getPlacementStatus]
+  lassign [$inst getOrigin] x y
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster $twin_name] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$twin findITerm $pin] connect $net
+    }
+  }
+  $twin setOrient $orient
+  $twin setOrigin $x $y
+  $twin setPlacementStatus $status
+  puts $handle "$name $old_master $name:$twin_name"
+  return $twin
 }
 
 proc replace_with_pair {inst vt handle} {
