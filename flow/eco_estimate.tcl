@@ -6,8 +6,21 @@ set flow_dir $eco_dir
 set tech_dir $kit_tech_dir
 
 # GLOBAL-ROUTE ESTIMATE
-# Every net of the edited block, with the same layers and adjustments as the ECO's global route.
+# The changed nets lose their wires here, so that global routing routes them, with the same
+# layers and adjustments as the ECO's global route. The estimate covers the nets without wires.
 load_stage eco_replaced
+set block [ord::get_db_block]
+set handle [open $flow_dir/reports/eco_changed_nets.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO estimate: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+close $handle
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -115,22 +115,24 @@ def main():
     capacitance = estimate_units["*C_UNIT"] / base_units["*C_UNIT"]
     resistance = estimate_units["*R_UNIT"] / base_units["*R_UNIT"]
 
-    # Every net of the edited block comes from the estimate when it changed or is new, and
-    # from the extraction otherwise. Nets that no longer exist are left out.
+    # A changed net, and one that the extraction lacks, comes from the estimate, and every other
+    # net from the extraction. A changed net that global routing left out (one with no loads)
+    # stays without parasitics, and is counted.
+    missing = changed - set(estimate_nets)
     extracted = estimated = 0
     with open(sys.argv[4], "w") as out:
         out.write("\n".join(base_header) + "\n")
         out.write("\n".join(base_ports) + "\n\n")
+        for net, block in base_nets.items():
+            if net not in changed:
+                out.write("\n".join(block) + "\n\n")
+                extracted += 1
         for net, block in estimate_nets.items():
             if net in changed or net not in base_nets:
                 out.write("\n".join(rescaled(block, capacitance, resistance)) + "\n\n")
                 estimated += 1
-            else:
-                out.write("\n".join(base_nets[net]) + "\n\n")
-                extracted += 1
-    missing = changed - set(estimate_nets)
     print(f"merge_spef: {extracted} nets extracted, {estimated} estimated, "
-          f"{len(missing)} changed nets not in the estimate")
+          f"{len(missing)} changed nets without an estimate" + (f" ({sorted(missing)[0]} among them)" if missing else ""))
 
 
 main()
