@@ -121,3 +121,52 @@ Checks on this layout, all outside `make signoff`, which was stopped before them
 - The floorplan check passed every item on the routed block: keep-out with 1,844,297 M1 to M3 shapes tested, 67,897 instances (+0.6% from the plan), 2.40% SLVT. With an M2 wire planted in the keep-out's west strip it failed on that wire.
 - `signoff run signoff/fpa.toml --only power,ir`: 91.64 mW at TT, IR drop 1.34% on VDD and 1.47% on VSS, both worst at the drain log on the north edge (1.96% and 2.40% in the third release run).
 - The views and their read-back checks, run by hand from a copy of the routed files: every check passed but the models' latest clock-to-output at SS, which read up to 12.2 ps later than flat timing at the `dir_` outputs (5.5 ps at FF). Setup and hold at the inputs agreed exactly.
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+Two changes were tried against that miss. Mending hold to 15 ps in the timing stage after the first pass took 2,990 delay cells in the second closure build (5,932 nets left without wires), which would have put the routed block about 6% over the size plan, so that build was stopped in its repair passes and the stage went back to 5 ps. The routed timing stage instead may now give the launching register its slower twin. Run again on the first build's routed block, it first found no register at all: it looked cells up by name, and the database spells bus bits with escaped brackets, so every register with a bus bit in its name had been skipped, in earlier builds too. With cells mapped from the timer instead, it swapped 25 cells and took hold at FF from -3.1 to +3.7 ps, with setup at SS still +11.4 ps.
+
+Second closure build
+--------------------
+
+A clean clone of commit 8403545 (the RTL changed for `test=stamp_wrap`) ran `make signoff RECORD=--record` from an empty build folder. It was brought forward during the run to the commits that followed, each of which changed only stages that had not yet run, so every stage ran from the content of the last commit (the stamps show which inputs each stage read). The timing stage after the first pass ran twice: first with hold mended to 15 ps (2,990 delay cells, stopped), then at 5 ps from commit dd0bf75.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan
+     - 47 + 11 s
+     - starting utilization 52.95% of the core less the keep-out, 49.87% of the core
+   * - global placement, placement
+     - 359 + 76 s
+     - 62,563 instances (+1.7% from the plan), setup +32.4 ps at SS
+   * - scan, clock trees
+     - 67 + 298 s
+     - setup +1.6 ps at SS
+   * - global routing and three rounds of repair
+     - 578 s
+     - no overflow, 606,861 um; setup -108.0 ps before repair and +7.4 ps after, hold +7.1 ps at SS and +5.0 ps at FF; 68,582 instances, 2.01% SLVT
+   * - the router's first pass
+     - 666 s
+     - 19,165 violations (eolKeepOut 5,463 and recheck 3,268 on M2, recheck 2,411 on M3); extracted setup -8.2 ps, hold -3.2 ps at SS and -3.0 ps at FF
+   * - timing stage
+     - 144 s
+     - 83 cells changed (66 delay cells, 4 clock buffers), 166 nets left without wires; estimate +11.3 ps setup, +14.7 and +5.0 ps hold
+   * - second full pass and repair passes
+     - 2,457 s
+     - 16,396 violations after the full pass, then 3,927, 115, 1 and 0
+   * - routed timing stage
+     - 66 + 52 s
+     - extraction read setup +3.0 ps, hold +14.5 and +3.2 ps; 28 slower and 4 faster twins then gave +11.8 ps, +14.5 and +5.0 ps
+   * - fill and streaming
+     - 124 s
+     - 68,661 instances (+1.7% from the routed plan), 2.02% SLVT
+   * - `fpa` in all
+     - 4,945 s
+     -
+
+Detailed routing took 54 minutes, and `fpa` from an empty build folder to GDS 82 minutes, both on this machine.
