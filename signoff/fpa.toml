@@ -1,5 +1,8 @@
 include = "signoff/fpa.limits.toml"
 design = "design.json"
+# The bench run test=stamp_wrap simulates 8.4 million cycles. On the final netlist, with the
+# machine also routing the ECO, it passed no verdict inside the 20-minute limit of a gate run.
+patience = 2
 
 [files]
 synth = "build/flow/fpa/1_synth.v"
