@@ -170,3 +170,14 @@ A clean clone of commit 8403545 (the RTL changed for `test=stamp_wrap`) ran `mak
      -
 
 Detailed routing took 54 minutes, and `fpa` from an empty build folder to GDS 82 minutes, both on this machine.
+
+Views, checks and sign-off of fpa, and the ECO so far (times with the ECO's route and CI beside them):
+
+- `make views`: 181 s, all 18 read-back checks passed. The models' latest clock-to-output read up to 12.4 ps later than flat timing at SS, 7.8 ps at TT and 5.7 ps at FF. Setup and hold at the inputs agreed exactly.
+- Scan shift through all nine chains (134 s), the floorplan check of the routed block (12 passed and the listed starting utilization open; 1,872,864 M1 to M3 shapes tested, 68,661 instances, 2.02% SLVT) and the reset check passed.
+- The whole `signoff run signoff/fpa.toml -j 6 --record` (2,268 s) passed 26 checks: slack (setup +11.8 ps at SS in both modes, hold +14.5 ps at SS and +5.0 ps at FF), IR (1.34% on VDD, 1.47% on VSS), power (91.75 mW), DRC, LVS, equiv, rtl, crossings, clocks, electrical, coverage and mutants among them. `gatesim` failed: `test=stamp_wrap` gave no verdict within 20 minutes on the final netlist from any of its four starts, on a machine that was also routing the ECO on fourteen threads and running CI. On the synthesized netlist with the machine quieter, one start took 256 to 265 s. `patience = 2` now doubles the limit, and the whole run was started again.
+- The ECO first crashed in the timer when it swapped a banned SLVT buffer to its LVT twin in place (the updated kit has no Liberty cell for the banned master), and then merged an estimate of only the 1,237 new nets, because the estimating session's global route left nets with wires alone. Both are mended (commits 9c8e0f7 and d3f3d3d). Run again, it replaced all 1,238 banned instances, read setup at SS of -76.8 ps on the merged parasitics (the capacitance update alone had taken the frozen layout from +11.8 to -11.7 ps), repaired it to +15.4 ps with 0.72% of the other instances changed, and left 6,940 nets to route again. Its incremental pass left 10,138 violations and its first repair pass 2,978. The second repair pass had run for over 50 minutes when the session landed, so the ECO's route, views, check and sign-off are still to come.
+
+Time of `make signoff` from an empty build folder on this machine: `fpa` to GDS took 82 minutes, its views and checks 6 minutes and its whole sign-off 38 minutes beside the ECO. The ECO's stage before its route took about 12 minutes, and its route is the open term. The build resumes stage by stage from its content stamps.
+
+The second whole `signoff run signoff/fpa.toml -j 6 --record`, with `patience = 2`, ended SIGNOFF PASS with 27 checks passed in 3,186 s, `gatesim` included: setup +11.8 ps at SS in `func` (+185.7 ps in `shift`), hold +14.5, +9.8 and +5.0 ps at SS, TT and FF in both modes, clock slew 58.8 ps at TT against 60 ps, port skew 45.7 ps at SS against 55.6 ps, IR 1.34% and 1.47%, 91.75 mW. Its figures are the `fpa` rows of `runs/signoff.csv`.

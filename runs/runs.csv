@@ -54,3 +54,9 @@ release-4-eco-2,2026-12-22,bd6ef7c,eco route (fifth repair pass),69036,9515.3,56
 release-4-eco-2,2026-12-22,bd6ef7c,route_extract (extracted ECO),69036,9515.3,56.77,53.63,-0.0367,-2.0943,0.0030,,0
 release-4-eco-2,2026-12-22,bd6ef7c,route_eco (routed timing stage),69036,9515.3,56.77,53.63,0.0004,0.0,0.0030,,0
 release-4-eco-2,2026-12-22,bd6ef7c,final (signoff),69036,9515.3,56.77,53.63,0.000369,0.0,0.003023,,0
+closure-1,2026-12-22,c6b5695,global_route,67959,,,,0.0112,0.0,0.0050,0,
+closure-1,2026-12-22,63fb100,route_draft (extracted first pass),67959,,,,0.0021,0.0,-0.0096,,18895
+closure-1,2026-12-22,63fb100,final (flow extraction),68067,,56.96,53.62,0.0114,0.0,-0.0031,,0
+closure-2,2026-12-22,8403545,global_route,68582,9582.5,57.30,53.93,0.0074,0.0,0.0050,0,
+closure-2,2026-12-22,dd0bf75,route_draft (extracted first pass),68582,9582.5,57.30,53.93,-0.0082,,-0.0032,,19165
+closure-2,2026-12-22,abd1520,final (signoff),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0

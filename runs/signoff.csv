@@ -1,18 +1,18 @@
 name,figure,value
 fpa,bench_verdicts_per_kcycle,1000
-fpa,cell_area_um2,9458.34
+fpa,cell_area_um2,9590.37
 fpa,core_area_um2,22392.2
 fpa,die_area_um2,23717.9
 fpa,excepted_endpoints,1772
 fpa,exceptions,14
-fpa,hold_slack_ns,0.001538
+fpa,hold_slack_ns,0.005011
 fpa,max_delays_ns,1.111
 fpa,period_ns,1.111
-fpa,power_mw,91.5881
-fpa,setup_slack_ns,0.010009
-fpa,synth_cells,60794
+fpa,power_mw,91.7545
+fpa,setup_slack_ns,0.01182
+fpa,synth_cells,62313
 fpa,timed_endpoints,41154
-fpa,wire_length_um,481482
+fpa,wire_length_um,493433
 fpa_eco,bench_verdicts_per_kcycle,1000
 fpa_eco,cell_area_um2,9515.27
 fpa_eco,core_area_um2,22392.2
