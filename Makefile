@@ -212,6 +212,24 @@ signoff-eco-checks:
 	$(call signoff_step,$(MAKE) check-eco-final,fpa_eco_layout_checks)
 	$(call signoff_step,$(SIGNOFF) run signoff/fpa_eco.toml -j $(SIGNOFF_JOBS) $(RECORD),fpa_eco_signoff)
 
+# RELEASE
+# The release bars of signoff on both levels. signoff compares a release run's figures with
+# runs/signoff.csv and will not record in the same run, so these follow a recorded run of each
+# level (make signoff RECORD=--record) and its committed record.
+.PHONY: signoff-release signoff-release-fpa signoff-release-eco
+
+signoff-release:
+	@mkdir -p $(SIGNOFF_STEPS); touch $(SIGNOFF_SUMMARY); sed -i '/_release /d' $(SIGNOFF_SUMMARY)
+	$(MAKE) -j2 signoff-release-fpa signoff-release-eco
+	@grep "_release " $(SIGNOFF_SUMMARY)
+	@! grep "_release " $(SIGNOFF_SUMMARY) | grep -v " 0 .* SIGNOFF PASS$$"
+
+signoff-release-fpa:
+	$(call signoff_step,$(SIGNOFF) run signoff/fpa.toml -j $(SIGNOFF_JOBS) --release,fpa_release)
+
+signoff-release-eco:
+	$(call signoff_step,$(SIGNOFF) run signoff/fpa_eco.toml -j $(SIGNOFF_JOBS) --release,fpa_eco_release)
+
 # Floorplan, scan, SLVT share and size of the routed layouts
 check-final: $(FLOW_DIR)/final.gds
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py flow/fpa/setup.tcl $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/final.odb --final
