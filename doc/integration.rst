@@ -88,13 +88,7 @@ For the comparison, both sides are timed as `write_timing_model` times the block
      - earliest arrival at the port
      - none
 
-Setup and hold come out exact. The model's clock-to-output is its output driver taken at the top's load alone, which drops part of the wire behind the driver, so it reads a few picoseconds early on a long output wire. The model has one clock-to-output arc, the latest, so a top sees each output later at its receivers than it comes. That is hold the top would count and does not have, and a top that times the models must keep that much hold margin at the receivers of `fpa`'s outputs, or time the block flat.
-
-The models carry no on-chip variation, because `write_timing_model` sets the SDC's derates aside. The check's last column gives the flat figure with the 5% derates. At the inputs, the gap is about 5% of the path inside the block plus 5% of the capture clock's insertion delay. With the 345 ps of insertion at SS in the third release run, that is at least 17 ps, an estimate, since the check has not run on a routed layout. A top that times the models must add it or time the block flat.
-
-The SDCs source `/opt/signoff/sdc.tcl` for the port budgets, so a top that reads them needs that file.
-
-`make views-placed` writes and checks the same views from a copy of the placed database in `build/views_dev/fpa/`, with the placement estimate for parasitics and ideal clocks. This is the only input that the checks have run on so far, and every planted fault was caught there. The largest differences were:
+On the routed views of the release build (record "Release build") all 18 checks passed. The largest differences between model and flat timing were:
 
 .. list-table::
    :header-rows: 1
@@ -107,20 +101,34 @@ The SDCs source `/opt/signoff/sdc.tcl` for the port budgets, so a top that reads
    * - SS
      - 0.00 ps
      - 0.00 ps
-     - -4.6 ps
-     - +14.9 ps
+     - +12.4 ps
+     - +40.9 ps
    * - TT
      - 0.00 ps
      - 0.00 ps
-     - -5.1 ps
-     - +9.7 ps
+     - +7.8 ps
+     - +27.6 ps
    * - FF
      - 0.00 ps
      - 0.00 ps
-     - -5.7 ps
-     - +6.6 ps
+     - +5.7 ps
+     - +21.1 ps
 
-The placement estimate leaves the clock nets without parasitics, so the placed check lets those pass with a note, and the tolerances have not yet been seen on a routed layout of either level.
+Setup and hold at the inputs come out exact. The models' latest clock-to-output reads 9.6 to 12.4 ps later than flat timing at SS at all 125 timed outputs, in both clocks, and the gap does not depend on the output's load. A probe on the routed views at SS, at the output `reg_ack`, gave the cause:
+
+- `write_timing_model` first takes the arrival at the port with the SDC's output load set aside, so the output buffer drives only its own wire to the pin (1.01 fF): 171.6 ps.
+- For each load of its table it then adds the buffer's delay at that load and subtracts the buffer's delay at the port's own pin load. With the output load set aside, that pin load is zero, not the wire's 1.01 fF.
+- The model states the wire as the pin's capacitance (1.0133 fF), and a top adds that to its own load when it reads the table.
+
+So the buffer's delay from no load to its wire's load is counted once more than it occurs. That is about 12 ps at SS. Every timed output is driven by a BUFx2 port buffer beside its pin, so every output shows about the same gap. A top that reads the models sees each output that much late. That costs its setup and does not hide a hold miss.
+
+The model has one clock-to-output arc, the latest. A top therefore sees each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That is hold margin the top would count but does not have. A top that times the models must keep that much hold margin at the receivers of `fpa`'s outputs, or time the block flat.
+
+The models carry no on-chip variation, because `write_timing_model` sets the SDC's derates aside. The check's last column gives the flat figure with the 5% derates. At SS on the routed views, the derates moved the setup figure at the inputs by 5 to 40 ps, and the hold figure by 6 to 27 ps, for the ports that the check prints. A top that times the models must add that margin or time the block flat.
+
+The SDCs source `/opt/signoff/sdc.tcl` for the port budgets, so a top that reads them needs that file.
+
+`make views-placed` writes the same views from a copy of the placed database into `build/views_dev/fpa/` and checks them there. It uses the placement estimate for parasitics and ideal clocks, so the scripts can run before a routed layout exists. Its figures are estimates and are not handed off. On that copy the late clock-to-output read 4.6 to 5.7 ps early. Why the sign differs from the routed views was not examined.
 
 Outline, pins and supplies
 --------------------------

@@ -58,8 +58,16 @@ eco: $(ECO_DIR)/5_route_eco.odb
 $(ECO_DIR)/eco.inputs: $(FLOW_DIR)/final.gds $(KIT_DIR)/update.done $(ECO_DIR)/reports/capacitance.figures FORCE
 	$(call stamp,$(FLOW_DIR)/final.odb $(ECO_DIR)/reports/capacitance.figures flow/eco.tcl flow/eco_estimate.tcl scripts/merge_spef.py $(ECO_COMMON) $(KIT_DIR)/asap7/manifest.txt)
 
-$(ECO_DIR)/5_eco.def: $(ECO_DIR)/eco.inputs
+$(ECO_DIR)/5_global_route.odb: $(ECO_DIR)/eco.inputs
 	$(call eco_stage,FLOW_HOME=$(ECO_HOME) $(OPENROAD) flow/eco.tcl,eco)
+
+# DETAILED ROUTE
+# In a session of its own, on fourteen threads (flow/eco_route.tcl).
+$(ECO_DIR)/eco_route.inputs: $(ECO_DIR)/5_global_route.odb FORCE
+	$(call stamp,$< flow/eco_route.tcl $(ECO_COMMON))
+
+$(ECO_DIR)/5_eco.def: $(ECO_DIR)/eco_route.inputs
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl,eco_route)
 
 # The routed ECO layout on the updated kit's LEF alone
 $(ECO_DIR)/rebase.inputs: $(ECO_DIR)/5_eco.def FORCE

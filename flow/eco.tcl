@@ -179,26 +179,5 @@ report_figures eco_global_route
 report_corner_figures eco_global_route
 report_worst_paths eco_global_route 20
 
-# On a routed block the router can stop with DRT-1231 (a pin without access point) on nets that
-# were not touched. Every signal net is then routed again from its guides.
-# One incremental pass routes the nets without wires, and the repair passes follow
-# (flow/drt_steps.tcl). The router takes the detailed-routing thread count, because make runs
-# it alone. On eight threads the route of the release layout took 4 h 40 min, of which 83 minutes
-# went to the incremental pass (13,042 violations) and 118 to the first repair pass (5,452).
-set_thread_count $::env(ROUTE_THREADS)
-if {[catch {route_repair_passes $flow_dir/reports/5_route.drc incremental} message]} {
-  puts "ECO route: $message"
-  puts "ECO route: routing every signal net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $flow_dir/reports/5_route.drc -verbose 1
-}
-save_stage 5_eco
-write_def $flow_dir/5_eco.def
-set handle [open $flow_dir/reports/5_route.figures w]
-puts $handle "router_violations [drt::detailed_route_num_drvs]"
-close $handle
-puts "ECO route: [drt::detailed_route_num_drvs] violations"
+# The detailed route is a stage of its own (flow/eco_route.tcl), in a new session on this
+# database.

@@ -60,3 +60,8 @@ closure-1,2026-12-22,63fb100,final (flow extraction),68067,,56.96,53.62,0.0114,0
 closure-2,2026-12-22,8403545,global_route,68582,9582.5,57.30,53.93,0.0074,0.0,0.0050,0,
 closure-2,2026-12-22,dd0bf75,route_draft (extracted first pass),68582,9582.5,57.30,53.93,-0.0082,,-0.0032,,19165
 closure-2,2026-12-22,abd1520,final (signoff),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0
+release-build,2026-12-22,2e5877d,global_route,68582,9582.5,57.30,53.93,0.0074,0.0,0.0050,0,
+release-build,2026-12-22,2e5877d,route_draft (extracted first pass),68582,9582.5,57.30,53.93,-0.0082,,-0.0032,,19165
+release-build,2026-12-23,2e5877d,final (signoff --release),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0
+release-build,2026-12-23,2e5877d,fpa_eco eco_global_route (estimate),69958,,,,0.0154,,0.0050,,
+release-build,2026-12-23,2e5877d,fpa_eco final (flow extraction; route not clean),69958,,,,0.0095,0.0,0.0050,,2978

@@ -28,14 +28,15 @@ SHOWN_PORTS = (
 
 # A model's figure at a port may differ from the flat timing of the views' own netlist and SPEF
 # by at most this, with both timed as write_timing_model times: no derate, no clock uncertainty
-# and no driving cell. Setup and hold at the inputs come out exact. The latest clock-to-output
-# is the port driver's delay at the top's load alone, so it loses part of the wire behind the
-# driver. The model has one clock-to-output arc, the latest, so its earliest clock-to-output
-# comes later than the block's own. That difference is hold that a top would count and the
-# block does not have, and it is reported without a bound. On the first routed block, the SS
-# model's latest clock-to-output came up to 12.2 ps later than flat timing at every output of
-# dir_, against 5.5 ps at FF. The cause is not found. The model errs late, which a top's setup
-# check can stand, so the bar for it is 15 ps.
+# and no driving cell. Setup and hold at the inputs come out exact. The model has one
+# clock-to-output arc, the latest, so its earliest clock-to-output comes later than the block's
+# own. That difference is hold that a top would count and the block does not have, and it is
+# reported without a bound. On the routed block the SS model's latest clock-to-output comes 9.6
+# to 12.4 ps later than flat timing at every output. The model writer takes the arrival with the
+# output load set aside, then adds the port buffer's delay at each table load less its delay at
+# no load, although the buffer drove its own port wire in that arrival; a top then also adds the
+# wire as the pin's capacitance ("Integration notes", "Checks of the views"). The model errs
+# late, which a top's setup check can stand, so the bar for it is 15 ps.
 TOLERANCE_PS = {"setup": 1.0, "hold": 1.0, "late": 15.0}
 FIGURES = ("setup", "hold", "late", "early")
 RESETS = ("rst_n", "reg_rst_n")             # bounded by set_max_delay, with no input delay

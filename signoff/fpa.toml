@@ -1,8 +1,9 @@
 include = "signoff/fpa.limits.toml"
 design = "design.json"
-# The bench run test=stamp_wrap simulates 8.4 million cycles. On the final netlist, with the
-# machine also routing the ECO, it passed no verdict inside the 20-minute limit of a gate run.
-patience = 2
+# The bench run test=stamp_wrap simulates 8.4 million cycles. On the final netlist of the release
+# build it gave no verdict within 40 minutes (patience 2) on a machine about 1.7 times slower than
+# the one where it had passed, with a detailed route beside it; every other gate run passed.
+patience = 4
 
 [files]
 synth = "build/flow/fpa/1_synth.v"

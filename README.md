@@ -6,10 +6,10 @@
 
 ## Status
 
-Not yet released. The second closure build rebuilt both levels from an empty build folder by `make signoff RECORD=--record`, brought forward during the run to commit f42bdc0 (record "Closure build", section "Second closure build"). Every figure below comes from that build.
+Release 1.0 is not complete. Its release build is a clean clone of commit 2e5877d, built from an empty build folder on this machine (record "Release build"). No file that a stage of `fpa` reads has changed since that commit. The ECO's route stage has changed since (below), so `fpa_eco` must be built again from its ECO stage. Every figure below comes from that build.
 
-- `fpa` (installed kit): layout, views and our checks pass. The whole `signoff run signoff/fpa.toml` passed 26 checks, setup and hold at every corner and mode, IR, DRC, LVS, equivalence and mutants among them, and failed only `gatesim`, whose run of `test=stamp_wrap` on the final netlist gave no verdict within 20 minutes while the machine also routed the ECO. The configurations now allow twice that, and the whole run, started again, ended SIGNOFF PASS with 27 checks passed. `fpa` is signed off on the installed kit.
-- `fpa_eco` (updated kit): not signed off in this build. The ECO replaced all 1,238 banned instances with 0.72% of the other instances changed, and its detailed route was still in its repair passes when this landed. Its route, views, our ECO check and its sign-off resume from the build's content stamps.
+- `fpa` (installed kit): layout, views and our checks pass. `signoff run signoff/fpa.toml --release` passed 27 checks, setup and hold at every corner and mode, IR, DRC, LVS, equivalence, mutants and the record among them. It failed only `gatesim` on one item: `test=stamp_wrap` (8.4 million cycles) on the final netlist gave no verdict within 40 minutes, on a machine 1.7 times slower than the one where it had passed. The configurations now give it twice that. The earlier build of the same content ended SIGNOFF PASS (record "Closure build"). The figures equal those of the second closure build, stage by stage.
+- `fpa_eco` (updated kit): not signed off yet. The ECO replaced all 1,238 banned instances and changed 0.72% of the other instances. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. The ECO repaired the estimate to +15.4 ps. Its detailed route ended with 2,978 violations: the second repair pass stopped on DRT-1231, and the route of every net that followed in the same session stalled. The stage passed them on without stopping. The ECO's route is now a stage of its own that starts a new session, routes every signal net from the guides and stops on any violation left. That stage has not yet run.
 
 The RTL was frozen at commit a4afbcb and has changed once since, for the failing bench run `test=stamp_wrap` (commit 8403545). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
@@ -17,16 +17,15 @@ Closed:
 
 - every bench run passes, with 99.3% of lines and 98.3% of branches covered and every mutant caught (30 of 30, 20 of 20 in control logic),
 - the message and pipeline models, and the reference model against the bench,
-- the floorplan check on the placed block and both routed levels: monitor keep-out in die coordinates with every M1 to M3 shape tested, pins, macros, scan chains, routing layers, SLVT share, and the instance count against the corrected size plan,
+- the floorplan check on the placed and routed block: monitor keep-out in die coordinates with every M1 to M3 shape tested, pins, macros, scan chains, routing layers, SLVT share, and the instance count against the corrected size plan,
 - the scan shift simulation through all nine chains, and the four-state reset check,
-- the hand-off views of `fpa` and their read-back checks.
+- the hand-off views of `fpa` and their read-back checks. The models' late clock-to-output has a known cause: the model writer counts the port buffer's delay into its own wire twice ("Integration notes", section "Checks of the views").
 
 Open:
 
-- `fpa_eco`: its route and everything after it, as above,
+- `fpa_eco`: a clean detailed route by the new stage, then its views, our ECO check and its whole and release sign-off runs. On the routed database with violations, our ECO check and the floorplan check passed and the views read back, but these are not sign-off figures,
 - the starting utilization: 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending`),
-- the models' latest clock-to-output at SS reads up to 12.4 ps later than flat timing, cause not found (within the check's 15 ps),
-- release 1.0: the release runs of `signoff --release`, the hand-off note's `fpa_eco` page and the changelog follow the ECO's sign-off.
+- the `fpa` release run again with patience 4, and release 1.0 itself: the `fpa_eco` release run, the hand-off note's routed `fpa_eco` figures and the changelog's entry wait for the ECO's sign-off.
 
 ## Targets and results
 
@@ -47,7 +46,7 @@ Figures are `signoff`'s own where it measures them, and otherwise those of our s
 | power | no bar | 91.75 mW at TT on `test=workload`, an estimate since the regfiles have typical views only | `signoff` power |
 | DRC, LVS | clean | pass (DRC on 51 of 252 windows) | `signoff` drc, lvs |
 | coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.3% branches; 30 of 30, 20 of 20 | `signoff` coverage, mutants |
-| kit-update ECO | no banned cell, at most 3% changed, every target met | not finished in this build (see Status) | |
+| kit-update ECO | no banned cell, at most 3% changed, every target met | 1,238 banned instances replaced, none left; 0.72% changed (our ECO check 0.84%, counting the routed timing stage); route not clean, so not signed off (see Status) | ECO stage, `make check-eco` |
 
 ## Building and testing
 
@@ -57,7 +56,7 @@ The test command, which CI runs on a clean checkout after installing its package
 
 It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`, builds `fpa` through detailed placement, runs `signoff --early` on the placed database and on the ECO level's netlist, runs the floorplan check and its self-test with planted faults, and simulates the synthesized netlist from reset in Icarus.
 
-`make signoff` rebuilds both levels from the checkout to GDS, the ECO included, writes and reads back the hand-off views, and runs `signoff` on both configurations with our own checks (scan shift through every chain, the floorplan check on both routed levels, the ECO check, the reset check). `build/signoff_steps/summary.txt` lists each step with its exit status, time and verdict. A stage reruns only when the content of one of its inputs changes, so a stopped build resumes from the last stage whose inputs are unchanged. Thread counts are fixed: eight for the flow, fourteen for detailed routing, four for the views.
+`make signoff` rebuilds both levels from the checkout to GDS, the ECO included, writes and reads back the hand-off views, and runs `signoff` on both configurations with our own checks (scan shift through every chain, the floorplan check on both routed levels, the ECO check, the reset check). `build/signoff_steps/summary.txt` lists each step with its exit status, time and verdict. A stage reruns only when the content of one of its inputs changes, so a stopped build resumes from the last stage whose inputs are unchanged. Thread counts are fixed: eight for the flow, fourteen for detailed routing, four for the views. `make signoff RECORD=--record` also writes the figures of both sign-off runs to `runs/signoff.csv`. `make signoff-release` then runs `signoff --release` on both levels, which compares each run's figures with that committed record; `signoff` will not record and apply the release bars in one run.
 
 | Target | Result |
 |---|---|
