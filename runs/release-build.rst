@@ -95,4 +95,4 @@ The route did not end clean, so `fpa_eco` is not signed off in this build.
 - The ECO stage then routed every signal net again from the guides, in the same session as the passes that had stopped. It reached 23,054, 5,823, 5,272, 3,022 and 2,978 violations in its first five passes. Each of its last 60 passes took no time and left 2,978, with the same table of violations by type and layer as the first repair pass. So the counts after that point are most likely the stopped session's markers, and the route itself was not repaired further. The table: 1,256 shorts (M3 426, M4 344, M2 265), 811 end-of-line keep-outs, 295 rechecks, 268 cut spacings, 235 metal spacings.
 - The stage wrote the figure `router_violations 2978` and did not stop. So read-back, extraction, the routed timing stage and fill ran on that layout, and the views and checks that follow in `make signoff` too.
 
-The ECO's route is now a stage of its own, `flow/eco_route.tcl`. It runs in a new session on the ECO's globally routed database. Every signal net is routed again from the guides, and then the repair passes of `flow/drt_steps.tcl` run. The stage stops with an error when violations are left. A trial of that stage on this build's ECO database was stopped during its first pass, after about 17 minutes, to give the gate runs above the machine. So the new stage has not yet run to its end.
+The ECO's route is now a stage of its own, `flow/eco_route.tcl`. It runs in a new session on the ECO's globally routed database. Every signal net is routed again from the guides, and then the repair passes of `flow/drt_steps.tcl` run. The stage stops with an error when violations are left. A trial of that stage on this build's ECO database was stopped during its first pass, after about 17 minutes, to give the gate runs above the machine. Then `flow/eco_route.tcl` itself was started on a clean clone of the commit that adds it, on four threads and the same database. It took the wires off 63,150 signal nets and began its first pass without an error, and was stopped there after 2.5 minutes so that CI could run. So the new stage has not yet run to its end.
