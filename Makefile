@@ -169,7 +169,8 @@ eco-early: $(ECO_DIR)/1_synth.v
 # SIGN-OFF
 # Every level from the checkout to GDS, the ECO included, then signoff on both levels and our
 # own checks. Once the frozen layout exists, its views, checks and sign-off run beside the ECO's
-# layout, and the ECO's checks follow. Every step runs even after another failed, and the summary
+# layout and then the ECO's checks, so that a build that resumes with both layouts done runs the
+# two levels' sign-off side by side. Every step runs even after another failed, and the summary
 # lists each step's exit status and time, with signoff's verdict.
 SIGNOFF_STEPS := build/signoff_steps
 SIGNOFF_SUMMARY := $(SIGNOFF_STEPS)/summary.txt
@@ -186,8 +187,7 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS); rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,$(MAKE) finish,fpa_layout)
-	$(MAKE) -j2 signoff-fpa signoff-eco-layout
-	$(MAKE) signoff-eco-checks
+	$(MAKE) -j2 signoff-fpa signoff-eco
 	@echo "SIGN-OFF STEPS"; cat $(SIGNOFF_SUMMARY)
 	@awk '$$2 != 0 {failed = 1} END {exit failed}' $(SIGNOFF_SUMMARY)
 
