@@ -209,6 +209,7 @@ signoff-eco-layout:
 signoff-eco-checks:
 	$(call signoff_step,$(MAKE) eco-views,fpa_eco_views)
 	$(call signoff_step,$(MAKE) check-eco check-eco-selftest,fpa_eco_check)
+	$(call signoff_step,$(MAKE) check-eco-scan,fpa_eco_scan_shift)
 	$(call signoff_step,$(MAKE) check-eco-final,fpa_eco_layout_checks)
 	$(call signoff_step,$(SIGNOFF) run signoff/fpa_eco.toml -j $(SIGNOFF_JOBS) $(RECORD),fpa_eco_signoff)
 

@@ -4,7 +4,7 @@ ECO_LOG_DIR := $(ECO_DIR)/logs
 ECO_HOME := $(KIT_DIR)/flow_home
 ECO_COMMON := $(FLOW_COMMON) flow/after_place.tcl flow/fpa/clock.tcl flow/fpa/eco.tcl flow/eco_common.tcl $(SDC) flow/routed_edit.tcl flow/drt_steps.tcl
 
-.PHONY: kit-update check-kit-update eco-netlist eco-capacitance eco eco-finish eco-views
+.PHONY: kit-update check-kit-update eco-netlist eco-capacitance eco eco-finish eco-views check-eco-scan
 
 kit-update: $(KIT_DIR)/update.done
 
@@ -118,6 +118,13 @@ ECO_CHECK = $(OPENROAD_PYTHON) scripts/check_eco.py --frozen $(ECO_FROZEN_ODB) \
 
 check-eco: $(ECO_DIR)/final.gds $(ECO_CAPACITANCE)
 	$(ECO_CHECK) --eco $(ECO_ODB) --replacements $(ECO_REPLACEMENTS) --capacitance $(ECO_CAPACITANCE)
+
+# SCAN SHIFT
+# The ECO keeps every scan flop and its chain connections, so the chains keep the order that
+# fpa's scan stage wrote. check_scan.py's self-test runs on fpa.
+check-eco-scan: $(ECO_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_scan.py $(ECO_DIR)/final.v $(FLOW_DIR)/reports/scan_chains.txt \
+	  --tech $(KIT_DIR)/tech --work $(ECO_DIR)/scan_check --models $(MACRO_MODELS)
 
 # The ECO check must fail on each fault planted in a copy of the ECO database or its files, and
 # name the check that caught it.

@@ -63,7 +63,7 @@ It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`
 | `make synth`, `place`, `scan`, `cts`, `global-route`, `route`, `finish` | the stages of `fpa` into `build/flow/fpa/` |
 | `make kit-update`, `eco-netlist`, `eco-capacitance`, `eco`, `eco-finish` | the updated kit and the ECO level into `build/flow/fpa_eco/` |
 | `make views`, `eco-views` | each level's hand-off views with a manifest, read back at once; `check-views-selftest` and `check-eco-views-selftest` plant faults |
-| `make check-final`, `check-eco-final`, `check-eco`, `check-scan` | the floorplan check, the ECO check and the scan shift simulation on the routed levels, each with a self-test |
+| `make check-final`, `check-eco-final`, `check-eco`, `check-scan`, `check-eco-scan` | the floorplan check, the ECO check and the scan shift simulation on the routed levels, each with a self-test (the scan shift's, `check-scan-selftest`, breaks a chain of `fpa`) |
 | `make picture-routed` | the picture above |
 | `make model` | the Murphi models and the reference model's self-test (needs the Debian package `rumur`; not run in CI) |
 
