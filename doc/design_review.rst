@@ -127,4 +127,19 @@ A reading of the first signed-off layout (commit 7dc7dcb: its constraints, floor
      - The specification corrects the plan to 61,500 placed and 67,500 routed, and the floorplan check holds both levels to it within 5%.
      - floorplan check, and its self-test with 6% more cells
 
+The release build found one more case in its ECO's route, shown by that run before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The ECO's route left 2,978 violations and passed them on. Its second repair pass stopped with DRT-1231 at a flop that the ECO had not moved, the route of every net that followed in the same session stopped improving, and the stage wrote its count without an error, so fill, the views and our checks ran on that layout.
+     - serious
+     - The route is a stage of its own in a new session on the ECO's global route. Every signal net is routed again from the guides, and the stage stops with an error when violations are left.
+     - the release build's ECO route (no violation after its fifth repair pass), record "Release build"
+
 Raised without a failing case, and settled in the interface specification: writebacks in flight at an activation (writebacks always proceed), the drain's wait (8 cycles after allocation against the directory's 4-cycle table contract), stamp wrap (ages are compared modulo 2^16), completion kinds 2 and 3 (counted and dropped), clearing the enable in mid-traffic (held tokens and slots finish normally), late acknowledgments after a reset (the network's ordering contract), a synchronizer's first stage feeding a scan successor (no chain ends there), and the ECO's margins (judged after the first layout).
