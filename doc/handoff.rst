@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-`fpa` is handed over at two levels. `fpa` is the frozen block on the installed ASAP7 kit. `fpa_eco` is the same database after the kit-update ECO, on the updated kit, and it replaces `fpa` once the chip takes the update. Both keep the same outline, pins, pin order, regfile placement and power grid. The figures below come from the release build of release 1.0 (record "Release build"), built from an empty build folder at commit 2e5877d.
+`fpa` is handed over at two levels. `fpa` is the frozen block on the installed ASAP7 kit. `fpa_eco` is the same database after the kit-update ECO, on the updated kit, and it replaces `fpa` once the chip takes the update. Both keep the same outline, pins, pin order, regfile placement and power grid. The figures below come from the release build of release 1.0 (record "Release build"), built from an empty build folder, `fpa` at commit 2e5877d and `fpa_eco` at addb537. Later commits keep every file that a stage reads.
 
 fpa
 ---
@@ -43,16 +43,14 @@ What the top must do:
 - Regfiles. They have a typical Liberty view only, so their read paths, their hold, their power and the IR drop are estimates.
 - Models. They carry no on-chip variation and one clock-to-output arc each, the latest, so a top that times them must add the derates and keep hold margin at the receivers of the block's outputs, or time the block flat.
 
-`signoff run signoff/fpa.toml --release` on the release build passed 27 checks and failed only `gatesim`, whose 8.4-million-cycle run `test=stamp_wrap` on the final netlist gave no verdict within the 40 minutes then allowed, on a slower machine (record "Release build"). The build of the same content before it ended SIGNOFF PASS with 27 checks.
+`signoff run signoff/fpa.toml --record` and then `signoff run signoff/fpa.toml --release` on the release build each ended SIGNOFF PASS, with 28 and 29 checks (record "Release build").
 
-Open for `fpa`: the starting utilization (52.95% against 52%, listed in `signoff/pending`), the thin clock slew at TT (58.8 ps against 60 ps), and the release run again with patience 4.
+Open for `fpa`: the starting utilization (52.95% against 52%, listed in `signoff/pending`), and the thin clock slew at TT (58.8 ps against 60 ps).
 
 fpa_eco
 -------
 
-`make eco-views` writes the same files for `fpa_eco` into `build/flow/fpa_eco/views/`, timed on the updated kit with parasitics from its rules.
-
-Figures of the release build before the ECO's detailed route:
+`make eco-views` writes the same files for `fpa_eco` into `build/flow/fpa_eco/views/`, timed on the updated kit with parasitics from its rules. In the release build all 18 read-back checks passed, with the same agreement as for `fpa`: setup and hold at the inputs within 0.01 ps of flat timing, and the latest clock-to-output up to 12.5 ps late at SS, 7.8 ps at TT and 5.7 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +58,32 @@ Figures of the release build before the ECO's detailed route:
    * - Figure
      - Result
    * - banned instances in the frozen layout, and after the ECO
-     - 1,238, and none in the ECO's database (every one replaced by its twin or its twin and an inverter)
+     - 1,238, and none in the routed ECO level (each replaced by its twin, or its twin and an inverter)
    * - the capacitance update alone, on the frozen layout
      - setup at SS +11.8 ps to -11.7 ps, hold at FF +5.0 ps to +3.3 ps
    * - changes beyond the replacements
-     - 60 cells added, 431 resized, none removed: 0.72% of 68,671 instances, against 3%
-   * - setup at SS on the ECO's estimate
-     - -76.8 ps after the replacements, +15.4 ps after repair; hold +14.1 ps at SS and +5.0 ps at FF
-   * - instances, SLVT share after repair
-     - 69,958, 2.39%
+     - 60 cells added, none removed and 537 resized, 597 of 68,671 instances (0.87%, against 3%), counting the routed timing stage's swaps (0.72% after the ECO stage alone)
+   * - setup, `func`, at SS, TT and FF
+     - +9.6, +193.3 and +273.5 ps
+   * - setup, `shift`, at SS, TT and FF
+     - +150.8, +451.0 and +622.6 ps
+   * - hold, both modes, at SS, TT and FF
+     - +14.5, +11.0 and +5.0 ps
+   * - clock slew at TT
+     - 58.9 ps against 60 ps
+   * - clock arrival at the 319 port registers of `core_clk` (mean, and spread)
+     - 363.4 and 48.4 ps at SS, 263.9 and 34.6 ps at TT, 208.1 and 27.2 ps at FF
+   * - static IR drop, ideal supplies on M9, each regfile at 3 mW
+     - 1.34% on VDD, 1.47% on VSS
+   * - power at TT on `test=workload`
+     - 92.00 mW, of which the regfiles' 3 mW each is taken as stated
+   * - instances, routed
+     - 69,958 (taps, fill and macros aside)
+   * - SLVT share
+     - 2.42% (1,691 cells)
 
-The ECO's detailed route in the release build ended with 2,978 violations (record "Release build"), so no routed figure of `fpa_eco` is handed over yet: not its slack at every corner and mode, IR, power, views check or our ECO check on the routed layout. The route is now a stage of its own, which stops when violations are left. This page takes the routed figures from the release build once that route is clean.
+`signoff run signoff/fpa_eco.toml --record` on the release build ended SIGNOFF PASS with 29 checks, among them `frozen` (ports, pins, pin order, outline, M8 and M9 unchanged), and our ECO check, floorplan check and scan shift simulation passed on the routed ECO level (record "Release build").
+
+What the top must do is the same as for `fpa`. Its clock must balance to the arrival in the table above, 10.8 ps later at SS than for `fpa`, so a top built on `fpa`'s views must take the new ones. The ECO moves no scan flop, so the chains keep `fpa`'s order.
+
+Open for `fpa_eco`: the starting utilization (the floorplan of `fpa`), the thin clock slew at TT (58.9 ps against 60 ps), and its run of `signoff --release` on the release build, not yet made.

@@ -3,9 +3,9 @@ Release build
 
 The release build is the third closure build, built for release 1.0. Every figure in the README and the hand-off note comes from it.
 
-A clean clone of commit 2e5877d ran `make finish` from an empty build folder on this machine, then `make signoff` in the same folder, with eight threads for the flow, fourteen for detailed routing and four for the views. The stamps skipped every `fpa` stage in `make signoff`, so each stage ran once, from the content of that commit. Later commits change no file that a stage of `fpa` reads. They change the ECO's route (`flow/eco.tcl`, `flow/eco.mk` and the new `flow/eco_route.tcl`, below), so `fpa_eco` is built again from its ECO stage.
+A clean clone of commit 2e5877d ran `make finish` from an empty build folder on this machine, then `make signoff` in the same folder, with eight threads for the flow, fourteen for detailed routing and four for the views. That first `make signoff` was given `RECORD="--record --release"`, which `signoff` refuses ("CI and releases compare figures with the record; write it in a run of your own"), so both whole sign-off steps stopped at once with SIGNOFF ERROR, and its ECO route ended with violations (below). The clone was then brought to commit addb537, whose ECO route is a stage of its own, and to 3cc6019 (patience 8) for the sign-off, and `make signoff RECORD=--record` ran in the same folder. It ended with every step passing and SIGNOFF PASS for both levels, in 8,138 s.
 
-`make signoff` was given `RECORD="--record --release"`. `signoff` refuses that pair ("CI and releases compare figures with the record; write it in a run of your own"), so both whole sign-off steps stopped at once with SIGNOFF ERROR, and every other step ran. The sign-off runs were then made by hand on the build, as described below.
+Every stage ran once from the content of the commit named for it, and the stamps skipped the rest. No file that a stage of `fpa` reads has changed since 2e5877d, and no file that a stage of `fpa_eco` reads has changed since addb537, so the build is the one that commit 3cc6019 and its successors rebuild.
 
 This machine ran about 1.7 times slower than the one of the second closure build: synthesis took 71 s against 47 s, and the repair stage of detailed routing 4,319 s against 2,457 s.
 
@@ -58,14 +58,38 @@ Views and our checks of `fpa`, from `build/signoff_steps/summary.txt`:
 - The floorplan check of the routed block (60 s): 12 passed, and the listed starting utilization is open. 1,872,864 M1 to M3 shapes were tested in the keep-out. 68,661 instances, 1,384 SLVT (2.02%). Chains of 1,171 or 1,172 flops, and 67 in `reg_clk`.
 - The reset check (27 s) passed, and its self-test caught the floating `dir_ready`.
 
-`signoff run signoff/fpa.toml -j 4 --release` on this build ended SIGNOFF FAIL. 27 checks passed, the record check among them (16 of 16 figures within 2% of `runs/signoff.csv`), with setup +11.8 ps at SS, hold +14.5, +9.8 and +5.0 ps at SS, TT and FF in both modes, IR 1.47% at worst, 91.75 mW, clock slew 58.8 ps and port skew 45.7 ps. Only `gatesim` failed, on one of its 24 items: `test=stamp_wrap` (8.4 million cycles) on the final netlist gave no verdict within 40 minutes (patience 2) from any of its four starts. The same run passed on the synthesized netlist, and every other run passed on the final netlist. This machine ran about 1.7 times slower than the one where that run had passed, and for about 40 minutes of the gate runs a trial ECO route on fourteen threads ran beside them. The configurations now give patience 4. `lock` was not applicable, since the build's clone had no lock folder beside it when the run started; `signoff run --only lock` on the same clone then passed for both configurations.
+In `make signoff RECORD=--record`, `make views` took 276 s, the scan shift 178 s, the floorplan check 42 s and the reset check 17 s, with the same results as above.
 
-The first whole sign-off step of `make signoff` stopped at once with SIGNOFF ERROR, since `signoff` refuses `--record` with `--release`. `make signoff-release` now runs the release bars on their own.
+`signoff run signoff/fpa.toml -j 6 --record` (7,622 s, beside the ECO's sign-off) ended SIGNOFF PASS with 28 checks passed, `gatesim` included, and the `fpa` rows of `runs/signoff.csv` came out unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - `fpa`
+   * - setup, `func`, at SS, TT and FF
+     - +11.8, +196.6 and +277.8 ps
+   * - setup, `shift`, at SS, TT and FF
+     - +185.7, +474.3 and +639.0 ps
+   * - hold, both modes, at SS, TT and FF
+     - +14.5, +9.8 and +5.0 ps
+   * - clock slew at TT, port skew at SS
+     - 58.8 ps (limit 60 ps), 45.7 ps (limit 55.6 ps)
+   * - static IR drop
+     - 1.34% on VDD, 1.47% on VSS
+   * - power at TT on `test=workload`
+     - 91.75 mW
+   * - instances, SLVT share
+     - 68,661, 2.02%
+
+`signoff run signoff/fpa.toml -j 4 --release --out build/signoff_release/fpa` then ran on the same build, at a lower priority beside both recorded runs, and ended SIGNOFF PASS with 29 checks passed in 9,381 s, the record check among them (16 of 16 figures within 2% of `runs/signoff.csv`), `gatesim` with its 24 items, and `lock`. Its figures equal the recorded run's. The first release run of this build, with patience 2, had ended SIGNOFF FAIL on `gatesim` alone (below), and `lock` was not applicable there, since the clone had no lock folder beside it.
+
+Gate simulation. `test=stamp_wrap` simulates 9 ms, 8.4 million cycles. On the final netlist it runs at 1.62 us a second on this machine, about ten times slower than on the synthesized netlist (17.5 us a second), so each of its four starts took 5,690 to 5,770 s. In the first release run of this build, with patience 2 (40 minutes a start), it gave no verdict. A probe of one start with the built bench gave none in 90 minutes beside the ECO's route. With patience 8 (160 minutes a start) every start passed in both recorded runs. Each whole sign-off run now takes about two hours, most of it this one run.
 
 fpa_eco
 -------
 
-The ECO ran in the same build folder from the routed `fpa` above. Its stages before the route gave the same figures as in the second closure build.
+The ECO ran in the same build folder from the routed `fpa` above. Its first run, at commit 2e5877d, did not route clean. Its second run, at commit addb537, started again from the ECO stage with the route as a stage of its own, and gave the layout that is signed off. The stages before the route gave the same figures in both runs, and the same as in the second closure build.
 
 .. list-table::
    :header-rows: 1
@@ -74,25 +98,69 @@ The ECO ran in the same build folder from the routed `fpa` above. Its stages bef
      - Time
      - Result
    * - kit update and its check
-     - 82 s
+     - 45 s
      - passed
    * - netlist, capacitance alone
      - 14 + 185 s
      - on the frozen layout with the updated rules: setup at SS +11.8 to -11.7 ps, at FF +271.0 to +264.2 ps; hold at SS +14.5 to +14.1 ps, at FF +5.0 to +3.3 ps
    * - replacements, repair, incremental global route
-     - about 20 min (the ECO stage took 8,198 s with its route)
+     - 209 s
      - 1,238 banned instances replaced; 60 cells added, 431 resized, none removed (0.72% of 68,671); 6,940 nets to route again. Setup at SS -76.8 ps after the replacements on the merged estimate, +15.4 ps after repair; hold +14.1 ps at SS and +5.0 ps at FF; 69,958 instances, 2.39% SLVT
-   * - detailed route
-     - about 1 h 58 min
-     - 10,138 violations after the incremental pass (18.5 min), 2,978 after the first repair pass (22.5 min), then DRT-1231 at the start of the second repair pass, and a route of every signal net in the same session (1 h 26 min), which ended with 2,978 violations
-   * - read-back, extraction, routed timing stage, fill
-     - 16 + 101 + 92 + 187 s
-     - on the layout with violations: extraction read setup -20.8 ps at SS and hold +2.7 ps at FF; twins then gave +9.5 ps and +5.0 ps
+   * - detailed route, a new session from the guides
+     - 4,215 s
+     - 63,150 signal nets lose their wires; 14,631 violations after the full pass (14.7 min), then 4,081, 91, 5, 5 and 0 (25.6, 15.8, 7.9, 0.5 and 5.1 min); peak memory 28.2 GB
+   * - read-back, extraction
+     - 15 + 96 s
+     - setup -25.8 ps at SS (TNS -368.2 ps), hold +14.5 ps at SS and +2.1 ps at FF
+   * - routed timing stage
+     - 87 s
+     - 108 cells swapped for their slower or faster twins: setup +9.6 ps at SS, hold +14.5 ps at SS and +5.0 ps at FF; 1,691 SLVT (2.42%)
+   * - fill and streaming
+     - 179 s
+     - 69,958 instances (+3.6% from the routed plan)
+   * - `fpa_eco` in all
+     - 5,000 s
+     - 1 h 23 min from the routed `fpa` to the ECO's GDS, 70 min of it in detailed routing
 
-The route did not end clean, so `fpa_eco` is not signed off in this build.
+The extraction of the rerouted block read 41.2 ps worse than the ECO's estimate. The estimate keeps the frozen extraction on every net that the ECO did not touch, but the route stage routes every signal net again, so each of them can take a different path. The worst path after the routed timing stage runs from `u_age.b_core[0]_reg` to the enable of the head-age clock gate `u_age.g_head[55].u_gate.u_icg`: the gate's clock arrives 127 ps before the launching flop's (258.1 against 385.5 ps), and the path has long buffered wires (one stage of 101.9 ps at `place7861`). In `fpa` the worst path runs from the same flop to the clock gate of head 58, at +11.8 ps.
 
-- DRT-1231: the second repair pass stopped at once because pin `SE` of `u_persist.g_slot[11].owner_q[8]_reg` had no access point. The ECO had not moved that flop.
-- The ECO stage then routed every signal net again from the guides, in the same session as the passes that had stopped. It reached 23,054, 5,823, 5,272, 3,022 and 2,978 violations in its first five passes. Each of its last 60 passes took no time and left 2,978, with the same table of violations by type and layer as the first repair pass. So the counts after that point are most likely the stopped session's markers, and the route itself was not repaired further. The table: 1,256 shorts (M3 426, M4 344, M2 265), 811 end-of-line keep-outs, 295 rechecks, 268 cut spacings, 235 metal spacings.
-- The stage wrote the figure `router_violations 2978` and did not stop. So read-back, extraction, the routed timing stage and fill ran on that layout, and the views and checks that follow in `make signoff` too.
+Views and our checks of `fpa_eco`, from `build/signoff_steps/summary.txt` of `make signoff RECORD=--record`:
 
-The ECO's route is now a stage of its own, `flow/eco_route.tcl`. It runs in a new session on the ECO's globally routed database. Every signal net is routed again from the guides, and then the repair passes of `flow/drt_steps.tcl` run. The stage stops with an error when violations are left. A trial of that stage on this build's ECO database was stopped during its first pass, after about 17 minutes, to give the gate runs above the machine. Then `flow/eco_route.tcl` itself was started on a clean clone of the commit that adds it, on four threads and the same database. It took the wires off 63,150 signal nets and began its first pass without an error, and was stopped there after 2.5 minutes so that CI could run. So the new stage has not yet run to its end.
+- `make eco-views` (272 s): all 18 read-back checks passed. Setup and hold at the inputs agreed with flat timing within 0.01 ps at every corner. The latest clock-to-output read up to 12.5 ps late at SS, 7.8 ps at TT and 5.7 ps at FF, for the cause given for `fpa`.
+- Our ECO check (66 s): 6 passed. 1,238 banned instances in the frozen layout and none in the ECO's, each replaced; 60 cells added, none removed and 537 resized, 597 of 68,671 instances (0.87%, against 3%), which counts the routed timing stage's swaps; macros and the grid below M8 unchanged; the capacitance update alone took setup at SS from +11.8 to -11.7 ps. The self-test caught each of its six planted faults.
+- The floorplan check of the routed ECO level (45 s): 12 passed, and the listed starting utilization is open. 1,889,294 M1 to M3 shapes were tested in the keep-out. 69,958 instances, 1,691 SLVT (2.42%).
+- The scan shift simulation of the ECO level's routed netlist in the updated kit's cells (`make check-eco-scan`, 160 s, run by hand on the build after `make signoff`, which now runs it as a step): all nine chains shift, 9,438 scan flops.
+
+`signoff run signoff/fpa_eco.toml -j 6 --record` (7,207 s) ended SIGNOFF PASS with 29 checks passed, `frozen` and `gatesim` included. Its figures are the `fpa_eco` rows of `runs/signoff.csv`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - `fpa_eco`
+   * - setup, `func`, at SS, TT and FF
+     - +9.6, +193.3 and +273.5 ps
+   * - setup, `shift`, at SS, TT and FF
+     - +150.8, +451.0 and +622.6 ps
+   * - hold, both modes, at SS, TT and FF
+     - +14.5, +11.0 and +5.0 ps
+   * - clock slew at TT, port skew at SS
+     - 58.9 ps (limit 60 ps), 48.4 ps (limit 55.6 ps)
+   * - mean clock arrival at the 319 port registers of `core_clk`
+     - 363.4 ps at SS, 263.9 ps at TT, 208.1 ps at FF
+   * - static IR drop
+     - 1.34% on VDD, 1.47% on VSS
+   * - power at TT on `test=workload`
+     - 92.00 mW
+   * - instances, SLVT share
+     - 69,958, 2.42%
+   * - `frozen`
+     - ports, pins, pin order, outline, M8 and M9 unchanged
+
+The worst setup path at SS is the one the routed timing stage left, to `u_age.g_head[55].u_gate.u_icg/ENA`, and the worst hold path at FF runs from `u_age.g_tree_first[11].stamp[6]_reg` to `u_age.t2_stamp[38]_reg`, at the hold target of 5 ps.
+
+Build time. From an empty build folder, `fpa` took 8,212 s to GDS and the ECO 5,000 s more (5,045 s with its kit update). `make signoff` runs `fpa`'s views, checks and sign-off (8,135 s here) beside the ECO's kit update, layout, views, checks, scan shift and sign-off (12,795 s here). The sum, 8,212 + 12,795 s, is about 5 h 50 min on this machine. It is an estimate, since here `fpa`'s sign-off ran beside the ECO's sign-off rather than beside its route. The sign-off runs' gate simulation of `test=stamp_wrap` is the largest part after detailed routing. The build resumes stage by stage from its content stamps, as it did here across two sessions.
+
+The first run's route, for the record. One incremental pass and one repair pass on the ECO's database left 10,138 and then 2,978 violations. The second repair pass stopped at once with DRT-1231, because pin `SE` of `u_persist.g_slot[11].owner_q[8]_reg`, a flop the ECO had not moved, had no access point. The stage then routed every signal net again in the same session: 23,054, 5,823, 5,272, 3,022 and 2,978 violations, and then 60 passes that took no time and left 2,978 with the first repair pass's table (1,256 shorts, 811 end-of-line keep-outs, 295 rechecks, 268 cut spacings, 235 metal spacings). It wrote `router_violations 2978` and did not stop, so read-back, extraction, the routed timing stage, fill, the views and our checks ran on that layout. The route is now `flow/eco_route.tcl`, in a session of its own, and it stops with an error when violations are left.
+
+The ECO stage's incremental global route leaves a congestion report under a file name of stray bytes in the working folder (seen as one byte, 0x04, and as `global_route -start_incremental`), not under the name that `flow/eco.tcl` passes with `-end_incremental`. In this run it listed three congested global-routing cells near x 62 um, y 82 to 88 um. The detailed route was clean there. The cause, in the router's handling of that option, was not looked into further.

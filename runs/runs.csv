@@ -62,6 +62,9 @@ closure-2,2026-12-22,dd0bf75,route_draft (extracted first pass),68582,9582.5,57.
 closure-2,2026-12-22,abd1520,final (signoff),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0
 release-build,2026-12-22,2e5877d,global_route,68582,9582.5,57.30,53.93,0.0074,0.0,0.0050,0,
 release-build,2026-12-22,2e5877d,route_draft (extracted first pass),68582,9582.5,57.30,53.93,-0.0082,,-0.0032,,19165
-release-build,2026-12-23,2e5877d,final (signoff --release),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0
+release-build,2026-12-23,2e5877d,final (signoff --release; gatesim timed out),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0
 release-build,2026-12-23,2e5877d,fpa_eco eco_global_route (estimate),69958,,,,0.0154,,0.0050,,
-release-build,2026-12-23,2e5877d,fpa_eco final (flow extraction; route not clean),69958,,,,0.0095,0.0,0.0050,,2978
+release-build,2026-12-23,2e5877d,fpa_eco final (first ECO run; flow extraction; route not clean),69958,,,,0.0095,0.0,0.0050,,2978
+release-build,2026-12-23,3cc6019,final (signoff --record),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0
+release-build,2026-12-23,addb537,fpa_eco route stage (extracted),69958,9638.8,57.56,54.18,-0.0258,-0.3682,0.0021,,0
+release-build,2026-12-23,3cc6019,fpa_eco final (signoff --record),69958,9638.8,57.56,54.18,0.0096,0.0,0.0050,,0

@@ -6,10 +6,10 @@
 
 ## Status
 
-Release 1.0 is not complete. Its release build is a clean clone of commit 2e5877d, built from an empty build folder on this machine (record "Release build"). No file that a stage of `fpa` reads has changed since that commit. The ECO's route stage has changed since (below), so `fpa_eco` must be built again from its ECO stage. Every figure below comes from that build.
+Both levels are signed off. The release build was made from an empty build folder on this machine: `fpa`'s stages at commit 2e5877d and `fpa_eco`'s at addb537 (record "Release build"). No file that a stage reads has changed since, so commit 3cc6019 and its successors rebuild it. `make signoff RECORD=--record` on it ended with every step passing. Every figure below comes from that build.
 
-- `fpa` (installed kit): layout, views and our checks pass. `signoff run signoff/fpa.toml --release` passed 27 checks, setup and hold at every corner and mode, IR, DRC, LVS, equivalence, mutants and the record among them. It failed only `gatesim` on one item: `test=stamp_wrap` (8.4 million cycles) on the final netlist gave no verdict within 40 minutes, on a machine 1.7 times slower than the one where it had passed. The configurations now give it twice that. The earlier build of the same content ended SIGNOFF PASS (record "Closure build"). The figures equal those of the second closure build, stage by stage.
-- `fpa_eco` (updated kit): not signed off yet. The ECO replaced all 1,238 banned instances and changed 0.72% of the other instances. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. The ECO repaired the estimate to +15.4 ps. Its detailed route ended with 2,978 violations: the second repair pass stopped on DRT-1231, and the route of every net that followed in the same session stalled. The stage passed them on without stopping. The ECO's route is now a stage of its own that starts a new session, routes every signal net from the guides and stops on any violation left. That stage has not yet run.
+- `fpa` (installed kit): `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (16 of 16 figures within 2%). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
+- `fpa_eco` (updated kit): `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks. The ECO replaced all 1,238 banned instances and changed 0.87% of the others, counting the routed timing stage's swaps. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. Its route, a stage of its own from the ECO's global route, ended with no violation. Its views read back, and our ECO check, the floorplan check and the scan shift simulation passed.
 
 The RTL was frozen at commit a4afbcb and has changed once since, for the failing bench run `test=stamp_wrap` (commit 8403545). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
@@ -17,36 +17,35 @@ Closed:
 
 - every bench run passes, with 99.3% of lines and 98.3% of branches covered and every mutant caught (30 of 30, 20 of 20 in control logic),
 - the message and pipeline models, and the reference model against the bench,
-- the floorplan check on the placed and routed block: monitor keep-out in die coordinates with every M1 to M3 shape tested, pins, macros, scan chains, routing layers, SLVT share, and the instance count against the corrected size plan,
-- the scan shift simulation through all nine chains, and the four-state reset check,
-- the hand-off views of `fpa` and their read-back checks. The models' late clock-to-output has a known cause: the model writer counts the port buffer's delay into its own wire twice ("Integration notes", section "Checks of the views").
+- the floorplan check on the placed and both routed levels: monitor keep-out in die coordinates with every M1 to M3 shape tested, pins, macros, scan chains, routing layers, SLVT share, and the instance count against the corrected size plan,
+- the scan shift simulation through all nine chains of both levels, and the four-state reset check,
+- the hand-off views of both levels and their read-back checks. The models' late clock-to-output has a known cause: the model writer counts the port buffer's delay into its own wire twice ("Integration notes", section "Checks of the views").
 
 Open:
 
-- `fpa_eco`: a clean detailed route by the new stage, then its views, our ECO check and its whole and release sign-off runs. On the routed database with violations, our ECO check and the floorplan check passed and the views read back, but these are not sign-off figures,
 - the starting utilization: 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending`),
-- the `fpa` release run again with patience 4, and release 1.0 itself: the `fpa_eco` release run, the hand-off note's routed `fpa_eco` figures and the changelog's entry wait for the ECO's sign-off.
+- the release bars on `fpa_eco`: `signoff run signoff/fpa_eco.toml --release` on the release build (`make signoff-release-eco`), about two hours, not yet run. Its record is committed. Release 1.0 is made with it.
 
 ## Targets and results
 
 Figures are `signoff`'s own where it measures them, and otherwise those of our scripts on the same build.
 
-| Target | Required | `fpa`, release build | Source |
-|---|---|---|---|
-| throughput | 1,000 verdicts per 1,000 cycles | 1,000 | bench `test=workload` in `signoff` |
-| verdict latency | at most 5 cycles | 4 cycles, every request | every bench run |
-| setup at SS, 5% OCV, 33 ps uncertainty | WNS 0 | +11.8 ps (`func` and `shift`) | `signoff` slack |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS 0 | +14.5, +9.8 and +5.0 ps (both modes) | `signoff` slack |
-| clock slew, port skew | 60 ps at TT, 55.6 ps | 58.8 ps, 45.7 ps at SS | `signoff` clocks |
-| port budgets | 390, 500, 610 ps, 45% | met; 14 exceptions, each with its reason | `signoff` constrained, exceptions, sdc |
-| SLVT share | at most 35% | 2.02% (1,384 of 68,661) | floorplan check |
-| starting utilization | 52% | 52.95% of the core less the keep-out (49.87% of the core); listed in `signoff/pending` | floorplan check |
-| placed instances | about 50,000 | 62,563 placed and 68,661 routed, against a corrected plan of 61,500 and 67,500 within 5% | floorplan check |
-| static IR drop, each SRAM at 3 mW | 2.5% per rail | 1.34% on VDD, 1.47% on VSS | `signoff` ir |
-| power | no bar | 91.75 mW at TT on `test=workload`, an estimate since the regfiles have typical views only | `signoff` power |
-| DRC, LVS | clean | pass (DRC on 51 of 252 windows) | `signoff` drc, lvs |
-| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.3% branches; 30 of 30, 20 of 20 | `signoff` coverage, mutants |
-| kit-update ECO | no banned cell, at most 3% changed, every target met | 1,238 banned instances replaced, none left; 0.72% changed (our ECO check 0.84%, counting the routed timing stage); route not clean, so not signed off (see Status) | ECO stage, `make check-eco` |
+| Target | Required | `fpa` | `fpa_eco` | Source |
+|---|---|---|---|---|
+| throughput | 1,000 verdicts per 1,000 cycles | 1,000 | 1,000 | bench `test=workload` in `signoff` |
+| verdict latency | at most 5 cycles | 4 cycles, every request | 4 cycles | every bench run |
+| setup at SS, 5% OCV, 33 ps uncertainty | WNS 0 | +11.8 ps (`func`), +185.7 ps (`shift`) | +9.6 ps, +150.8 ps | `signoff` slack |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS 0 | +14.5, +9.8 and +5.0 ps (both modes) | +14.5, +11.0 and +5.0 ps | `signoff` slack |
+| clock slew, port skew | 60 ps at TT, 55.6 ps | 58.8 ps, 45.7 ps at SS | 58.9 ps, 48.4 ps | `signoff` clocks |
+| port budgets | 390, 500, 610 ps, 45% | met; 14 exceptions, each with its reason | met, the same 14 | `signoff` constrained, exceptions, sdc |
+| SLVT share | at most 35% | 2.02% (1,384 of 68,661) | 2.42% (1,691 of 69,958) | floorplan check |
+| starting utilization | 52% | 52.95% of the core less the keep-out (49.87% of the core); listed in `signoff/pending` | the same floorplan | floorplan check |
+| placed instances | about 50,000 | 62,563 placed and 68,661 routed, against a corrected plan of 61,500 and 67,500 within 5% | 69,958 routed | floorplan check |
+| static IR drop, each SRAM at 3 mW | 2.5% per rail | 1.34% on VDD, 1.47% on VSS | 1.34%, 1.47% | `signoff` ir |
+| power | no bar | 91.75 mW at TT on `test=workload` | 92.00 mW | `signoff` power, an estimate since the regfiles have typical views only |
+| DRC, LVS | clean | pass (DRC on 51 of 252 windows) | pass | `signoff` drc, lvs |
+| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.3% branches; 30 of 30, 20 of 20 | the same RTL | `signoff` coverage, mutants |
+| kit-update ECO | no banned cell, at most 3% changed, every target met | | 1,238 banned instances replaced, none left; 0.87% changed; outline, pins and M8 and M9 unchanged | our ECO check, `signoff` frozen |
 
 ## Building and testing
 
@@ -56,7 +55,7 @@ The test command, which CI runs on a clean checkout after installing its package
 
 It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`, builds `fpa` through detailed placement, runs `signoff --early` on the placed database and on the ECO level's netlist, runs the floorplan check and its self-test with planted faults, and simulates the synthesized netlist from reset in Icarus.
 
-`make signoff` rebuilds both levels from the checkout to GDS, the ECO included, writes and reads back the hand-off views, and runs `signoff` on both configurations with our own checks (scan shift through every chain, the floorplan check on both routed levels, the ECO check, the reset check). `build/signoff_steps/summary.txt` lists each step with its exit status, time and verdict. A stage reruns only when the content of one of its inputs changes, so a stopped build resumes from the last stage whose inputs are unchanged. Thread counts are fixed: eight for the flow, fourteen for detailed routing, four for the views. `make signoff RECORD=--record` also writes the figures of both sign-off runs to `runs/signoff.csv`. `make signoff-release` then runs `signoff --release` on both levels, which compares each run's figures with that committed record; `signoff` will not record and apply the release bars in one run.
+`make signoff` rebuilds both levels from the checkout to GDS, the ECO included, writes and reads back the hand-off views, and runs `signoff` on both configurations with our own checks (scan shift through every chain, the floorplan check on both routed levels, the ECO check, the reset check). `build/signoff_steps/summary.txt` lists each step with its exit status, time and verdict. A stage reruns only when the content of one of its inputs changes, so a stopped build resumes from the last stage whose inputs are unchanged. Thread counts are fixed: eight for the flow, fourteen for detailed routing, four for the views. From an empty build folder it takes about 5 h 50 min on this machine (15 cores, 48 GB), of which each level's sign-off run takes two hours, mostly the gate simulation of `test=stamp_wrap` (record "Release build"). `make signoff RECORD=--record` also writes the figures of both sign-off runs to `runs/signoff.csv`. `make signoff-release` then runs `signoff --release` on both levels, which compares each run's figures with that committed record; `signoff` will not record and apply the release bars in one run.
 
 | Target | Result |
 |---|---|
