@@ -163,4 +163,4 @@ Build time. From an empty build folder, `fpa` took 8,212 s to GDS and the ECO 5,
 
 The first run's route, for the record. One incremental pass and one repair pass on the ECO's database left 10,138 and then 2,978 violations. The second repair pass stopped at once with DRT-1231, because pin `SE` of `u_persist.g_slot[11].owner_q[8]_reg`, a flop the ECO had not moved, had no access point. The stage then routed every signal net again in the same session: 23,054, 5,823, 5,272, 3,022 and 2,978 violations, and then 60 passes that took no time and left 2,978 with the first repair pass's table (1,256 shorts, 811 end-of-line keep-outs, 295 rechecks, 268 cut spacings, 235 metal spacings). It wrote `router_violations 2978` and did not stop, so read-back, extraction, the routed timing stage, fill, the views and our checks ran on that layout. The route is now `flow/eco_route.tcl`, in a session of its own, and it stops with an error when violations are left.
 
-The ECO stage's incremental global route leaves a congestion report under a file name of stray bytes in the working folder (seen as one byte, 0x04, and as `global_route -start_incremental`), not under the name that `flow/eco.tcl` passes with `-end_incremental`. In this run it listed three congested global-routing cells near x 62 um, y 82 to 88 um. The detailed route was clean there. The cause, in the router's handling of that option, was not looked into further.
+The ECO stage's incremental global route leaves a congestion report under a file name of stray bytes in the working folder (seen as one byte, 0x04, and as `global_route -start_incremental`), not under the name that `flow/eco.tcl` passes with `-end_incremental`. In this run it listed three congested global-routing cells near x 62 um, y 82 to 88 um. The detailed route was clean there. OpenROAD's global router keeps that option's file name as a bare character pointer, which most likely points at freed text by the time the incremental route writes the report. This was not followed further, and the stray file is not committed.
