@@ -33,11 +33,12 @@ all: place
 
 # CONTENT STAMPS
 # A stage reruns only when the content of one of its inputs changed: each stamp is rewritten
-# only when the checksums of its inputs differ from the last run.
+# only when the checksums of its inputs differ from the last run. Each make writes a scratch file
+# of its own, since make signoff runs two makes side by side in one build folder, and with a
+# shared name one of them found the file gone.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # Run an openroad stage with its log, and fail when the tool does.
@@ -66,8 +67,7 @@ synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/synth.design: FORCE
 	@mkdir -p $(@D)
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc")}))' \
-	  $(DESIGN_JSON) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	  $(DESIGN_JSON) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 $(FLOW_DIR)/synth.inputs: $(TECH_DIR)/setup.done $(FLOW_DIR)/synth.design FORCE
 	$(call stamp,$(FLOW_DIR)/synth.design $(RTL) flow/synth.tcl flow/fpa/setup.tcl $(TECH_DIR)/manifest.txt)
