@@ -131,7 +131,7 @@ Views and our checks of `fpa_eco`, from `build/signoff_steps/summary.txt` of `ma
 - The floorplan check of the routed ECO level (45 s): 12 passed, and the listed starting utilization is open. 1,889,294 M1 to M3 shapes were tested in the keep-out. 69,958 instances, 1,691 SLVT (2.42%).
 - The scan shift simulation of the ECO level's routed netlist in the updated kit's cells (`make check-eco-scan`, 160 s, run by hand on the build after `make signoff`, which now runs it as a step): all nine chains shift, 9,438 scan flops.
 
-After the sign-off runs, `make views VIEWS_RUN=release-build` and then `make eco-views VIEWS_RUN=release-build` wrote both levels' views again at commit 7934cec, so that each manifest names this run. No stage ran again, and the read-back checks passed again, 18 of 18 on each level. Started side by side, the two had first raced on the synthesis stamp's scratch file ("mv: cannot stat 'build/flow/fpa/synth.design.new'"), and `make eco-views` stopped. `make signoff` runs two makes side by side in the same way, so every stamp now writes a scratch file named after its own shell. Twelve pairs of `make synth` side by side on this build failed 12 of 24 times with the old stamps and none of 16 with the new, and neither rebuilt anything.
+After the sign-off runs, `make views VIEWS_RUN=release-build` and then `make eco-views VIEWS_RUN=release-build` wrote both levels' views again at commit 7934cec, so that each manifest names this run. No stage ran again, and the read-back checks passed again, 18 of 18 on each level. Started side by side, the two had first raced on the synthesis stamp's scratch file ("mv: cannot stat 'build/flow/fpa/synth.design.new'"), and `make eco-views` stopped. `make signoff` runs two makes side by side in the same way, so every stamp now writes a scratch file named after its own shell. Twelve pairs of `make synth` side by side on this build failed 12 of 24 times with the old stamps, eight pairs with the new ones none of 16 times, and none of them rebuilt anything.
 
 `signoff run signoff/fpa_eco.toml -j 6 --record` (7,207 s) ended SIGNOFF PASS with 29 checks passed, `frozen` and `gatesim` included. Its figures are the `fpa_eco` rows of `runs/signoff.csv`.
 
