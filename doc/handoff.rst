@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-`fpa` is handed over at two levels. `fpa` is the frozen block on the installed ASAP7 kit. `fpa_eco` is the same database after the kit-update ECO, on the updated kit, and it replaces `fpa` once the chip takes the update. Both keep the same outline, pins, pin order, regfile placement and power grid. The figures below come from the release build of release 1.0 (record "Release build"), built from an empty build folder, `fpa` at commit 2e5877d and `fpa_eco` at addb537. Later commits keep every file that a stage reads.
+`fpa` is handed over at two levels. `fpa` is the frozen block on the installed ASAP7 kit. `fpa_eco` is the same database after the kit-update ECO, on the updated kit, and it replaces `fpa` once the chip takes the update. Both keep the same outline, pins, pin order, regfile placement and power grid. The figures below come from the release build of release 1.0 (record "Release build"), built from an empty build folder, `fpa` at commit 2e5877d and `fpa_eco` at addb537. Release 1.0 is commit 6156e15, which keeps every file that a stage reads.
 
 fpa
 ---
@@ -45,7 +45,7 @@ What the top must do:
 
 `signoff run signoff/fpa.toml --record` and then `signoff run signoff/fpa.toml --release` on the release build each ended SIGNOFF PASS, with 28 and 29 checks (record "Release build").
 
-Open for `fpa`: the starting utilization (52.95% against 52%, listed in `signoff/pending`), and the thin clock slew at TT (58.8 ps against 60 ps).
+Open for `fpa`: the starting utilization (52.95% against 52%, listed in `signoff/pending`). The clock slew at TT is met with 1.2 ps to spare (58.8 ps against 60 ps), so the margin is thin.
 
 fpa_eco
 -------
@@ -82,8 +82,8 @@ fpa_eco
    * - SLVT share
      - 2.42% (1,691 cells)
 
-`signoff run signoff/fpa_eco.toml --record` on the release build ended SIGNOFF PASS with 29 checks, among them `frozen` (ports, pins, pin order, outline, M8 and M9 unchanged), and our ECO check, floorplan check and scan shift simulation passed on the routed ECO level (record "Release build").
+`signoff run signoff/fpa_eco.toml --record` and then `signoff run signoff/fpa_eco.toml --release` on the release build ended SIGNOFF PASS with 29 and 30 checks, among them `frozen` (ports, pins, pin order, outline, M8 and M9 unchanged), and our ECO check, floorplan check and scan shift simulation passed on the routed ECO level (record "Release build").
 
 What the top must do is the same as for `fpa`. Its clock must balance to the arrival in the table above, 10.8 ps later at SS than for `fpa`, so a top built on `fpa`'s views must take the new ones. The ECO moves no scan flop, so the chains keep `fpa`'s order.
 
-Open for `fpa_eco`: the starting utilization (the floorplan of `fpa`), the thin clock slew at TT (58.9 ps against 60 ps), and its run of `signoff --release` on the release build, not yet made.
+Open for `fpa_eco`: the starting utilization (the floorplan of `fpa`). The clock slew at TT is met with 1.1 ps to spare (58.9 ps against 60 ps).

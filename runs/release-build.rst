@@ -82,7 +82,7 @@ In `make signoff RECORD=--record`, `make views` took 276 s, the scan shift 178 s
    * - instances, SLVT share
      - 68,661, 2.02%
 
-`signoff run signoff/fpa.toml -j 4 --release --out build/signoff_release/fpa` then ran on the same build, at a lower priority beside both recorded runs, and ended SIGNOFF PASS with 29 checks passed in 9,381 s, the record check among them (16 of 16 figures within 2% of `runs/signoff.csv`), `gatesim` with its 24 items, and `lock`. Its figures equal the recorded run's. The first release run of this build, with patience 2, had ended SIGNOFF FAIL on `gatesim` alone (below), and `lock` was not applicable there, since the clone had no lock folder beside it.
+`signoff run signoff/fpa.toml -j 4 --release --out build/signoff_release/fpa` then ran on the same build at commit 3cc6019, at a lower priority beside both recorded runs, and ended SIGNOFF PASS with 29 checks passed in 9,381 s, the record check among them (its 14 recorded figures equal to those in `runs/signoff.csv`, each within its bound of 2%), `gatesim` with its 24 items, and `lock`. Its figures equal the recorded run's. The first release run of this build, with patience 2, had ended SIGNOFF FAIL on `gatesim` alone (below), and `lock` was not applicable there, since the clone had no lock folder beside it.
 
 Gate simulation. `test=stamp_wrap` simulates 9 ms, 8.4 million cycles. On the final netlist it runs at 1.62 us a second on this machine, about ten times slower than on the synthesized netlist (17.5 us a second), so each of its four starts took 5,690 to 5,770 s. In the first release run of this build, with patience 2 (40 minutes a start), it gave no verdict. A probe of one start with the built bench gave none in 90 minutes beside the ECO's route. With patience 8 (160 minutes a start) every start passed in both recorded runs. Each whole sign-off run now takes about two hours, most of it this one run.
 
@@ -166,3 +166,79 @@ Build time. From an empty build folder, `fpa` took 8,212 s to GDS and the ECO 5,
 The first run's route, for the record. One incremental pass and one repair pass on the ECO's database left 10,138 and then 2,978 violations. The second repair pass stopped at once with DRT-1231, because pin `SE` of `u_persist.g_slot[11].owner_q[8]_reg`, a flop the ECO had not moved, had no access point. The stage then routed every signal net again in the same session: 23,054, 5,823, 5,272, 3,022 and 2,978 violations, and then 60 passes that took no time and left 2,978 with the first repair pass's table (1,256 shorts, 811 end-of-line keep-outs, 295 rechecks, 268 cut spacings, 235 metal spacings). It wrote `router_violations 2978` and did not stop, so read-back, extraction, the routed timing stage, fill, the views and our checks ran on that layout. The route is now `flow/eco_route.tcl`, in a session of its own, and it stops with an error when violations are left.
 
 The ECO stage's incremental global route leaves a congestion report under a file name of stray bytes in the working folder (seen as one byte, 0x04, and as `global_route -start_incremental`), not under the name that `flow/eco.tcl` passes with `-end_incremental`. In this run it listed three congested global-routing cells near x 62 um, y 82 to 88 um. The detailed route was clean there. OpenROAD's global router keeps that option's file name as a bare character pointer, which most likely points at freed text by the time the incremental route writes the report. This was not followed further, and the stray file is not committed.
+
+Release runs of fpa_eco
+-----------------------
+
+`signoff run signoff/fpa_eco.toml -j 6 --release --out build/signoff_release/fpa_eco` ran on the same build at commit 6156e15, with the machine otherwise idle, and ended SIGNOFF PASS with 30 checks passed in 5,951 s (antenna, rebuilt, levels and faults not applicable). Among them were `lock` (the two locked files unchanged), `frozen`, `gatesim` with its 24 items (5,942 s, every start of `test=stamp_wrap` on the final netlist passing), and the record check: its 15 recorded figures equal those of `runs/signoff.csv`, each within its bound of 2%. Of the 97 figures in its report, only the bench's own simulation time differs from the recorded run's (124.1 s against 166.6 s). Release 1.0 is made with this run.
+
+With this run both levels have passed `signoff --release` on the release build. The stages' inputs at commit 6156e15 are those of commits 2e5877d and addb537, and the sign-off configurations are those of 3cc6019.
+
+Against the README
+------------------
+
+Each figure of the README's table "Targets and results" was read against this record and the run reports of the release build (`build/signoff/fpa/report.json`, `build/signoff/fpa_eco/report.json`, `build/signoff_steps/summary.txt` and the logs of our checks). Every one of them is equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - README figure
+     - `fpa`
+     - `fpa_eco`
+     - Run that gave it
+   * - throughput
+     - 1,000 verdicts per 1,000 cycles
+     - 1,000
+     - `bench_verdicts_per_kcycle` of both recorded sign-off runs (`runs/signoff.csv`)
+   * - verdict latency
+     - 4 cycles
+     - 4 cycles
+     - every bench run of both recorded sign-off runs (`bench`, 12 of 12 passed)
+   * - setup at SS, `func` and `shift`
+     - +11.8 and +185.7 ps
+     - +9.6 and +150.8 ps
+     - `slack` of both recorded sign-off runs; the release runs read the same
+   * - hold at SS, TT and FF
+     - +14.5, +9.8 and +5.0 ps
+     - +14.5, +11.0 and +5.0 ps
+     - `slack` of both recorded sign-off runs
+   * - clock slew at TT, port skew at SS
+     - 58.8 and 45.7 ps
+     - 58.9 and 48.4 ps
+     - `clocks` of both recorded sign-off runs
+   * - timing exceptions
+     - 14
+     - 14
+     - `exceptions` of both recorded sign-off runs (`runs/signoff.csv`)
+   * - SLVT share
+     - 2.02%, 1,384 of 68,661
+     - 2.42%, 1,691 of 69,958
+     - the floorplan check of each routed level in `make signoff RECORD=--record`
+   * - starting utilization
+     - 52.95% (49.87% of the core)
+     - the same floorplan
+     - the floorplan check of the placed level and the floorplan stage above
+   * - placed and routed instances
+     - 62,563 and 68,661
+     - 69,958
+     - the placement stage and the floorplan checks above
+   * - static IR drop
+     - 1.34% and 1.47%
+     - 1.34% and 1.47%
+     - `ir` of both recorded sign-off runs
+   * - power at TT
+     - 91.75 mW
+     - 92.00 mW
+     - `power_mw` of both recorded sign-off runs (91.7545 and 92.0039 mW)
+   * - DRC and LVS
+     - pass, the deck on 51 of 252 windows
+     - pass
+     - `drc` and `lvs` of both recorded sign-off runs
+   * - coverage and mutants
+     - 99.3% of lines (803 of 809), 98.3% of branches (347 of 353); 30 of 30, 20 of 20 in control logic
+     - the same RTL
+     - `coverage` and `mutants` of the recorded `fpa` run
+   * - kit-update ECO
+     -
+     - 1,238 replaced, none left, 0.87% changed
+     - our ECO check in `make signoff RECORD=--record`

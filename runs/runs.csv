@@ -68,3 +68,5 @@ release-build,2026-12-23,2e5877d,fpa_eco final (first ECO run; flow extraction; 
 release-build,2026-12-23,3cc6019,final (signoff --record),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0
 release-build,2026-12-23,addb537,fpa_eco route stage (extracted),69958,9638.8,57.56,54.18,-0.0258,-0.3682,0.0021,,0
 release-build,2026-12-23,3cc6019,fpa_eco final (signoff --record),69958,9638.8,57.56,54.18,0.0096,0.0,0.0050,,0
+release-build,2026-12-23,3cc6019,final (signoff --release),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0
+release-build,2026-12-23,6156e15,fpa_eco final (signoff --release),69958,9638.8,57.56,54.18,0.0096,0.0,0.0050,,0

@@ -6,10 +6,10 @@
 
 ## Status
 
-Both levels are signed off. The release build was made from an empty build folder on this machine: `fpa`'s stages at commit 2e5877d and `fpa_eco`'s at addb537 (record "Release build"). No file that a stage reads has changed since, so commit 3cc6019 and its successors rebuild it. `make signoff RECORD=--record` on it ended with every step passing. Every figure below comes from that build.
+Both levels are signed off and released. Release 1.0 is commit 6156e15: its checkout rebuilds the release build, which was made from an empty build folder on this machine with `fpa`'s stages at commit 2e5877d and `fpa_eco`'s at addb537 (record "Release build"). No file that a stage reads has changed between those commits and 6156e15. `make signoff RECORD=--record` on the build ended with every step passing, and `signoff --release` then passed on both levels. Every figure below comes from that build.
 
-- `fpa` (installed kit): `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (16 of 16 figures within 2%). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
-- `fpa_eco` (updated kit): `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks. The ECO replaced all 1,238 banned instances and changed 0.87% of the others, counting the routed timing stage's swaps. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. Its route, a stage of its own from the ECO's global route, ended with no violation. Its views read back, and our ECO check, the floorplan check and the scan shift simulation passed.
+- `fpa` (installed kit): `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (its 14 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
+- `fpa_eco` (updated kit): `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks. The ECO replaced all 1,238 banned instances and changed 0.87% of the others, counting the routed timing stage's swaps. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. Its route, a stage of its own from the ECO's global route, ended with no violation. `signoff run signoff/fpa_eco.toml --release` on the same build then ended SIGNOFF PASS with 30 checks, the record check among them (its 15 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and our ECO check, the floorplan check and the scan shift simulation passed.
 
 The RTL was frozen at commit a4afbcb and has changed once since, for the failing bench run `test=stamp_wrap` (commit 8403545). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
@@ -23,8 +23,7 @@ Closed:
 
 Open:
 
-- the starting utilization: 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending`),
-- the release bars on `fpa_eco`: `signoff run signoff/fpa_eco.toml --release` on the release build (`make signoff-release-eco`), about two hours, not yet run. Its record is committed. Release 1.0 is made with it.
+- the starting utilization: 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending`).
 
 ## Targets and results
 
