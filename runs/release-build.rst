@@ -167,8 +167,8 @@ The first run's route, for the record. One incremental pass and one repair pass 
 
 The ECO stage's incremental global route leaves a congestion report under a file name of stray bytes in the working folder (seen as one byte, 0x04, and as `global_route -start_incremental`), not under the name that `flow/eco.tcl` passes with `-end_incremental`. In this run it listed three congested global-routing cells near x 62 um, y 82 to 88 um. The detailed route was clean there. OpenROAD's global router keeps that option's file name as a bare character pointer, which most likely points at freed text by the time the incremental route writes the report. This was not followed further, and the stray file is not committed.
 
-Release runs of fpa_eco
------------------------
+Release run of fpa_eco
+----------------------
 
 `signoff run signoff/fpa_eco.toml -j 6 --release --out build/signoff_release/fpa_eco` ran on the same build at commit 6156e15, with the machine otherwise idle, and ended SIGNOFF PASS with 30 checks passed in 5,951 s (antenna, rebuilt, levels and faults not applicable). Among them were `lock` (the two locked files unchanged), `frozen`, `gatesim` with its 24 items (5,942 s, every start of `test=stamp_wrap` on the final netlist passing), and the record check: its 15 recorded figures equal those of `runs/signoff.csv`, each within its bound of 2%. Of the 97 figures in its report, only the bench's own simulation time differs from the recorded run's (124.1 s against 166.6 s). Release 1.0 is made with this run.
 
