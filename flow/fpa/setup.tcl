@@ -13,7 +13,25 @@ set flow_sdc constraints/fpa.flow.sdc
 set synth_vts {LVT RVT}
 set repair_vts {LVT RVT SLVT}
 set slvt_limit 0.35
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
+set dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
+
+# Fractional-drive cells
+# The platform bans every xp cell for pin access. We keep the XOR2, XNOR2, AOI21 and OAI21 ones,
+# which replace their x1 and x2 twins one for one and took 621 um2 off synthesis without adding
+# instances. NAND2xp5 and NOR2xp33 are left out, because with them the mapper split complex
+# gates into more, smaller cells and placement buffered their weak outputs.
+set fractional_cells_banned {
+  A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI221xp5 AOI222xp33 AOI22xp33 AOI22xp5 AOI311xp33
+  AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33
+  HAxp5 HB1xp67 HB2xp67 HB3xp67 HB4xp67 INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67
+  NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 NOR4xp25 NOR4xp75 NOR5xp2
+  O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 OAI311xp33
+  OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33
+}
+foreach cell $fractional_cells_banned {
+  lappend dont_use ${cell}_ASAP7*
+}
+
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
