@@ -169,7 +169,7 @@ Clocking and reset
 
 The only crossings are those of the register handshake. Every `reg_` input is registered in `reg_clk` flops at the west pins, and `reg_ack` and `reg_rdata` come from `reg_clk` flops, so every crossing runs flop to flop. The request and acknowledge levels pass through `fpa_sync`. Address, write data and read data are held while the handshake is up and are qualified by those levels. Each crossing and each asynchronous reset input is bounded by `set_max_delay` of 1.111 ns with `set_false_path -hold`.
 
-Both resets are asynchronous at the pin and pass through two-flop synchronizers. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Full scan: flops become `SDFH` cells after synthesis, stitched into eight chains in `core_clk` and one in `reg_clk`, one clock per chain, with no chain ending on a synchronizer's first stage. The chains are ordered by placement. Every `SDFH` stage inverts, so a chain of odd length ends in an inverter at its `scan_out` pin, and `scan_out[i]` shows the bit applied at `scan_in[i]` exactly N shift cycles later for a chain of N flops. The flop at position k from `scan_in` (counting from 0) holds the applied bit inverted when k is odd. `fpa_clock_gate` wraps an integrated clock gate whose test enable is `scan_en`. In `shift`, `scan_en` is 1 by case analysis and both clocks run at 10 ns. In `func` it is 0.
+Both resets are asynchronous at the pin and pass through two-flop synchronizers. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Full scan: flops become `SDFH` cells after synthesis, stitched into eight chains in `core_clk` and one in `reg_clk`, one clock per chain, with no chain ending on a synchronizer's first stage. Each chain keeps the flops behind one clock gate together and is otherwise ordered by placement, so that few links cross from one gated clock tree to another. Every `SDFH` stage inverts, so a chain of odd length ends in an inverter at its `scan_out` pin, and `scan_out[i]` shows the bit applied at `scan_in[i]` exactly N shift cycles later for a chain of N flops. The flop at position k from `scan_in` (counting from 0) holds the applied bit inverted when k is odd. `fpa_clock_gate` wraps an integrated clock gate whose test enable is `scan_en`. In `shift`, `scan_en` is 1 by case analysis and both clocks run at 10 ns. In `func` it is 0.
 
 Floorplan
 ---------

@@ -117,26 +117,85 @@ foreach inst [$block getInsts] {
 puts "Scan: [dict size $pairs] synchronizers kept in order"
 
 # ORDER
+# The flops behind one clock gate stay together in their chain. A link between two gated
+# domains needs a hold delay cell for the skew between their trees, and on the release 1.0
+# layout 1,766 of the 1,780 delay cells on scan inputs stood on such links. Each gated domain
+# is one unit at its centre, its flops in serpentine order, and the flops on the clock's own
+# tree are units of their own. Bands are cut by flop count, so a domain may be split between
+# two chains, but never between a synchronizer's two stages.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {[llength [$net getBTerms]]} {
+    return ""
+  }
+  return [$net getName]
+}
+
 set chains {}
 foreach clock [lsort -unique $chain_clocks] {
   set units {}
+  set gated [dict create]
   foreach inst [dict get $domains $clock] {
     if {[dict exists $seconds [$inst getName]]} continue
     set flops [list $inst]
     if {[dict exists $pairs [$inst getName]]} {
       lappend flops [dict get $pairs [$inst getName]]
     }
-    lappend units [list {*}[center $inst] $flops]
+    set unit [list {*}[center $inst] $flops]
+    set domain [clock_domain $inst]
+    if {$domain eq ""} {
+      lappend units $unit
+    } else {
+      dict lappend gated $domain $unit
+    }
+  }
+  dict for {domain members} $gated {
+    set x 0.0
+    set y 0.0
+    foreach unit $members {
+      set x [expr {$x + [lindex $unit 0]}]
+      set y [expr {$y + [lindex $unit 1]}]
+    }
+    set count [llength $members]
+    lappend units [list [expr {$x / $count}] [expr {$y / $count}] [serpentine $members $column_width]]
   }
   set units [lsort -real -index 1 $units]
+
   set indices [lsearch -all $chain_clocks $clock]
   set band_count [llength $indices]
-  set unit_count [llength $units]
-  for {set band 0} {$band < $band_count} {incr band} {
-    set first [expr {$band * $unit_count / $band_count}]
-    set last [expr {($band + 1) * $unit_count / $band_count - 1}]
-    dict set chains [lindex $indices $band] [serpentine [lrange $units $first $last] $column_width]
+  set flop_count 0
+  foreach unit $units {
+    incr flop_count [llength [lindex $unit 2]]
   }
+  set band 0
+  set band_units {}
+  set taken 0
+  foreach unit $units {
+    lassign $unit x y flops
+    while {[llength $flops]} {
+      set room [expr {($band + 1) * $flop_count / $band_count - $taken}]
+      if {$room < [llength $flops] && [dict exists $pairs [[lindex $flops [expr {$room - 1}]] getName]]} {
+        incr room
+      }
+      if {$room >= [llength $flops] || $band == $band_count - 1} {
+        lappend band_units [list $x $y $flops]
+        incr taken [llength $flops]
+        break
+      }
+      lappend band_units [list $x $y [lrange $flops 0 [expr {$room - 1}]]]
+      incr taken $room
+      set flops [lrange $flops $room end]
+      dict set chains [lindex $indices $band] [serpentine $band_units $column_width]
+      set band_units {}
+      incr band
+    }
+    if {$taken >= ($band + 1) * $flop_count / $band_count && $band < $band_count - 1} {
+      dict set chains [lindex $indices $band] [serpentine $band_units $column_width]
+      set band_units {}
+      incr band
+    }
+  }
+  dict set chains [lindex $indices $band] [serpentine $band_units $column_width]
 }
 
 # STITCHING
@@ -210,6 +269,18 @@ puts $handle "# chain clock length first last output_driver wire_um"
 foreach line $report_lines {
   puts $line
   puts $handle $line
+}
+close $handle
+
+# The whole order, scan_in first, for the hand-off's chain view
+set handle [open $flow_dir/reports/scan_order.txt w]
+puts $handle "# chain position flop"
+foreach index [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach flop [dict get $chains $index] {
+    puts $handle "$index $position [$flop getName]"
+    incr position
+  }
 }
 close $handle
 
