@@ -55,14 +55,18 @@ global_route -start_incremental
 # had clustered with others 25 um away, behind a long wire. Read at SS here, those six were at 80
 # to 103 ps and every other register under 53 ps. Each such group of sinks gets a clock buffer of
 # its own, placed at their centre. The regfiles' clock pins are left as the tree built them.
-set clock_slew_limit 65                   ;# ps at SS
+# Sign-off's bar is 60 ps at TT and we hold 57 ps. Release 1.0 stood at 58.8 ps with this limit
+# at 65 ps on rising edges only. On the clock tree of that build a register's TT slew was 0.79
+# to 0.87 of its SS slew, so 60 ps at SS on either edge leaves the 3 ps.
+set clock_slew_limit 60                   ;# ps at SS, rise or fall
 set clock_slew_buffer BUFx4_ASAP7_75t_L
 proc buffer_slow_clock_sinks {} {
   global clock_slew_limit clock_slew_buffer macro_masters
   set groups {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
-    set slew [sta::time_sta_ui [[lindex [$pin vertices] 0] slew rise max]]
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([sta::time_sta_ui [$vertex slew rise max]], [sta::time_sta_ui [$vertex slew fall max]])}]
     if {$slew <= $clock_slew_limit} continue
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
