@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # Each level's views come from its finished layout: the GDS, netlist and SPEF that the finish
-# stage wrote, the abstract, a timing model for each corner, the SDC of each mode and a manifest.
+# stage wrote, the abstract, a timing model for each corner, the scan DEF, the SDC of each mode
+# and a manifest.
 # They are read back at once, so that a hand-off never leaves with a view that does not read.
 VIEWS_CORNERS := SS TT FF
 VIEWS_THREADS := 4
@@ -12,14 +13,14 @@ VIEWS_RUN ?=
   views-placed check-views-placed check-views-placed-selftest
 
 # Arguments: flow folder, stage, run-time Liberty folder, FLOW_HOME, level, sign-off
-# configuration, clocks (propagated or ideal) and the SPEF's extraction rules, which an
-# estimate has none of.
+# configuration, clocks (propagated or ideal), the SPEF's extraction rules, which an estimate
+# has none of, and the scan stage's chain report.
 define write_views
 	@rm -rf $(1)/views; mkdir -p $(1)/views $(1)/logs
 	@for corner in $(VIEWS_CORNERS); do \
 	  echo "views: $(5) $$corner"; \
 	  CORNER=$$corner VIEWS_STAGE=$(2) VIEWS_DIR=$(1)/views FLOW_DIR=$(1) TECH_DIR=$(3) FLOW_HOME=$(4) \
-	    $(VIEWS_OPENROAD) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
+	    VIEWS_CLOCKS=$(7) SCAN_REPORT=$(9) $(VIEWS_OPENROAD) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(1)/$(2).gds $(1)/views/$(5).gds
 	cp $(1)/$(2).v $(1)/views/$(5).v
@@ -40,16 +41,19 @@ endef
 # manifest is brought up to date, except where the manifest itself is the fault, so that the
 # other checks pass. Arguments: views folder, level, run-time Liberty folder, FLOW_HOME,
 # self-test folder.
+# A fault that picks its own object, such as a scan flop, writes its name to FAULT.expect, and
+# that name stands for the eighth argument when it is empty.
 define views_fault
 	@echo "check_views self-test: $(6)"
-	@rm -rf $(5)/$(6) $(5)/$(6).work
-	@$(PYTHON_EXE) scripts/views_spoil.py --views $(1) --level $(2) --out $(5)/$(6) $(6)
+	@rm -rf $(5)/$(6) $(5)/$(6).work $(5)/$(6).expect
+	@$(PYTHON_EXE) scripts/views_spoil.py --views $(1) --level $(2) --out $(5)/$(6) --expect $(5)/$(6).expect $(6)
 	@if $(VIEWS_CHECK) --views $(5)/$(6) --level $(2) --tech $(3) --flow-home $(4) --work $(5)/$(6).work \
 	    > $(5)/$(6).log 2>&1; then cat $(5)/$(6).log; echo "check_views passed on $(6)"; exit 1; fi
 	@grep -q "^FAIL  $(7)" $(5)/$(6).log || { cat $(5)/$(6).log; \
 	  echo "check_views failed on $(6) without: FAIL  $(7)"; exit 1; }
-	@grep -A20 "^FAIL  $(7)" $(5)/$(6).log | grep -q -F "$(8)" || { cat $(5)/$(6).log; \
-	  echo "check_views failed on $(6) without naming $(8)"; exit 1; }
+	@name="$(8)"; if [ -z "$$name" ]; then name=$$(cat $(5)/$(6).expect) || exit 1; fi; \
+	  grep -A20 "^FAIL  $(7)" $(5)/$(6).log | grep -q -F "$$name" || { cat $(5)/$(6).log; \
+	  echo "check_views failed on $(6) without naming $$name"; exit 1; }
 	@grep "^FAIL" $(5)/$(6).log | sed 's/^/    /'
 endef
 
@@ -62,6 +66,7 @@ define check_views_selftest
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),gds_label_missing,GDS pin labels match the LEF,drn_rd_valid: no label)
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),liberty_cell_renamed,model links and times in a top (TT),cell)
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),liberty_arc_changed,Liberty against flat timing (SS),dir_req_valid setup)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),scan_order_swapped,scan DEF matches the chains traced in the netlist,)
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),spef_cut,netlist$(comma) SPEF and SDC in sta (func SS),SPEF)
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),sdc_unknown_port,netlist$(comma) SPEF and SDC in sta (shift FF),no_such_port)
 	@echo "check_views self-test: every fault caught"
@@ -71,7 +76,7 @@ endef
 FPA_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 views: $(FLOW_DIR)/final.gds
-	$(call write_views,$(FLOW_DIR),final,$(TECH_DIR),$(FLOW_HOME),fpa,signoff/fpa.toml,propagated,$(FPA_RULES))
+	$(call write_views,$(FLOW_DIR),final,$(TECH_DIR),$(FLOW_HOME),fpa,signoff/fpa.toml,propagated,$(FPA_RULES),$(FLOW_DIR)/reports/scan_chains.txt)
 	$(call check_views,$(FLOW_DIR)/views,fpa,$(TECH_DIR),$(FLOW_HOME),$(FLOW_DIR)/views_check)
 
 check-views:
@@ -83,11 +88,12 @@ check-views-selftest:
 
 # FPA_ECO
 # The ECO's views are timed on the updated kit: its Liberty folder, and FLOW_HOME for the LEF,
-# the layer map and the extraction rules.
+# the layer map and the extraction rules. The ECO moves no scan flop, so its chains are held to
+# the report of fpa's scan stage.
 ECO_RULES = $(ECO_HOME)/platforms/asap7/rcx_patterns.rules
 
 eco-views: $(ECO_DIR)/final.gds
-	$(call write_views,$(ECO_DIR),final,$(KIT_DIR)/tech,$(ECO_HOME),fpa_eco,signoff/fpa_eco.toml,propagated,$(ECO_RULES))
+	$(call write_views,$(ECO_DIR),final,$(KIT_DIR)/tech,$(ECO_HOME),fpa_eco,signoff/fpa_eco.toml,propagated,$(ECO_RULES),$(FLOW_DIR)/reports/scan_chains.txt)
 	$(call check_views,$(ECO_DIR)/views,fpa_eco,$(KIT_DIR)/tech,$(ECO_HOME),$(ECO_DIR)/views_check)
 
 check-eco-views:
@@ -98,20 +104,24 @@ check-eco-views-selftest:
 	$(call check_views_selftest,$(ECO_DIR)/views,fpa_eco,$(KIT_DIR)/tech,$(ECO_HOME),$(ECO_DIR)/views_selftest)
 
 # PLACED VIEWS
-# The same views and checks on a copy of the placed database, with the placement estimate for
-# parasitics and ideal clocks, so that the scripts can run before a routed layout exists. Their
-# figures are estimates and are not handed off. The database is copied, not made, so this never
-# starts a flow stage.
+# The same views and checks on a copy of a placed database with its scan chains (3_scan or
+# 4_cts), with the placement estimate for parasitics and ideal clocks, so that the scripts can
+# run before a routed layout exists. Their figures are estimates and are not handed off. The
+# database is copied, not made, so this never starts a flow stage.
 PLACED_DIR := build/views_dev/fpa
-PLACED_ODB ?= $(FLOW_DIR)/3_place.odb
+PLACED_STAGE ?= 3_scan
+PLACED_ODB ?= $(FLOW_DIR)/$(PLACED_STAGE).odb
+PLACED_SCAN_REPORT ?= $(dir $(PLACED_ODB))reports/scan_chains.txt
 
 views-placed:
 	@test -f $(PLACED_ODB) || { echo "views-placed: $(PLACED_ODB) is missing"; exit 1; }
-	@mkdir -p $(PLACED_DIR)/logs
-	cp -p $(PLACED_ODB) $(PLACED_DIR)/3_place.odb
-	FLOW_DIR=$(PLACED_DIR) TECH_DIR=$(TECH_DIR) $(VIEWS_OPENROAD) scripts/views_placed.tcl > $(PLACED_DIR)/logs/placed.log 2>&1 \
-	  || { tail -20 $(PLACED_DIR)/logs/placed.log; exit 1; }
-	$(call write_views,$(PLACED_DIR),3_place,$(TECH_DIR),$(FLOW_HOME),fpa,signoff/fpa.toml,ideal,)
+	@test -f $(PLACED_SCAN_REPORT) || { echo "views-placed: $(PLACED_SCAN_REPORT) is missing"; exit 1; }
+	@mkdir -p $(PLACED_DIR)/logs $(PLACED_DIR)/reports
+	cp -p $(PLACED_ODB) $(PLACED_DIR)/$(PLACED_STAGE).odb
+	cp -p $(PLACED_SCAN_REPORT) $(PLACED_DIR)/reports/scan_chains.txt
+	FLOW_DIR=$(PLACED_DIR) TECH_DIR=$(TECH_DIR) VIEWS_STAGE=$(PLACED_STAGE) $(VIEWS_OPENROAD) scripts/views_placed.tcl \
+	  > $(PLACED_DIR)/logs/placed.log 2>&1 || { tail -20 $(PLACED_DIR)/logs/placed.log; exit 1; }
+	$(call write_views,$(PLACED_DIR),$(PLACED_STAGE),$(TECH_DIR),$(FLOW_HOME),fpa,signoff/fpa.toml,ideal,,$(PLACED_DIR)/reports/scan_chains.txt)
 	$(call check_views,$(PLACED_DIR)/views,fpa,$(TECH_DIR),$(FLOW_HOME),$(PLACED_DIR)/views_check)
 
 check-views-placed:

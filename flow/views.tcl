@@ -35,9 +35,10 @@ read_spef $flow_dir/$stage.spef
 
 # CONSTRAINTS
 # The models come from the functional SDC without its input driving cells, since the model
-# would otherwise count the driver's delay into every arc from a port. A placed database has
-# no clock tree yet, so its clocks stay ideal.
-if {$stage eq "final"} {
+# would otherwise count the driver's delay into every arc from a port. The views of a placed
+# database keep their clocks ideal.
+set propagated [expr {$::env(VIEWS_CLOCKS) eq "propagated"}]
+if {$propagated} {
   set ::clock_tree_built 1
 }
 set sdc_copy $views_dir/$design_name.model.sdc
@@ -51,7 +52,7 @@ foreach line [split [read $source_handle] "\n"] {
 close $source_handle
 close $copy_handle
 read_sdc $sdc_copy
-if {$stage eq "final"} {
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
@@ -59,4 +60,5 @@ if {$stage eq "final"} {
 write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+  source scripts/views_scan_def.tcl
 }

@@ -41,6 +41,10 @@ TOLERANCE_PS = {"setup": 1.0, "hold": 1.0, "late": 15.0}
 FIGURES = ("setup", "hold", "late", "early")
 RESETS = ("rst_n", "reg_rst_n")             # bounded by set_max_delay, with no input delay
 
+SCAN_DEF = f"{DESIGN}.scan.def"
+SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7_75t_\w+$")
+SCAN_PASSING = re.compile(r"(BUF|HB\d|INV)\w*_ASAP7_75t_\w+$")   # A to Y
+
 
 class Report:
     def __init__(self):
@@ -76,7 +80,7 @@ class ParseError(Exception):
 
 def required_files(level):
     return [f"{level}.gds", f"{level}.v", f"{level}.spef", f"{DESIGN}.lef", f"{DESIGN}.func.sdc",
-            f"{DESIGN}.shift.sdc", f"{DESIGN}.model.sdc"] + [f"{DESIGN}_{corner}.lib" for corner in CORNERS]
+            f"{DESIGN}.shift.sdc", f"{DESIGN}.model.sdc", SCAN_DEF] + [f"{DESIGN}_{corner}.lib" for corner in CORNERS]
 
 
 # MANIFEST
@@ -475,6 +479,224 @@ def check_gds(report, views, level, flow_home):
     for name in sorted(set(labels) - set(pins)):
         problems.append(f"{name}: label of no LEF pin")
     report.check("GDS pin labels match the LEF", problems, f"{sum(map(len, labels.values()))} labels")
+
+
+# SCAN CHAINS
+
+def def_name(name):
+    """A DEF name as the netlist spells it, without the escapes."""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_scan_def(path):
+    """Chains of a scan DEF: {name: {"start", "stop", "partition", "flops": [(flop, in, out)]}}."""
+    words = []
+    for number, line in enumerate(open(path), 1):
+        words += [(word, number) for word in line.split("#")[0].split()]
+    chains = {}
+    declared = None
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(words):
+            raise ParseError(f"{path} ends early")
+        word, number = words[position]
+        if expected is not None and word != expected:
+            raise ParseError(f"{path} line {number}: {expected} expected, found {word}")
+        position += 1
+        return word
+
+    while position < len(words):
+        word, number = words[position]
+        if word in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN"):
+            take()
+            value = take()
+            take(";")
+            if word == "DESIGN" and value != DESIGN:
+                raise ParseError(f"{path} line {number}: the design is {value}, not {DESIGN}")
+        elif word == "SCANCHAINS":
+            take()
+            declared = int(take())
+            take(";")
+            while position < len(words) and words[position][0] == "-":
+                take("-")
+                name = take()
+                chain = {"start": None, "stop": None, "partition": None, "flops": []}
+                if name in chains:
+                    raise ParseError(f"{path} line {number}: chain {name} twice")
+                chains[name] = chain
+                while True:
+                    word, number = words[position]
+                    if word == ";":
+                        take()
+                        break
+                    take("+")
+                    keyword = take()
+                    if keyword in ("START", "STOP"):
+                        take("PIN")
+                        chain[keyword.lower()] = def_name(take())
+                    elif keyword == "PARTITION":
+                        chain["partition"] = take()
+                    elif keyword == "ORDERED":
+                        while words[position][0] not in ("+", ";"):
+                            flop = def_name(take())
+                            pins = {}
+                            while words[position][0] == "(":
+                                take("(")
+                                kind = take()
+                                if kind not in ("IN", "OUT"):
+                                    raise ParseError(f"{path} line {words[position][1]}: ( {kind} not read")
+                                pins[kind] = take()
+                                take(")")
+                            chain["flops"].append((flop, pins.get("IN"), pins.get("OUT")))
+                    else:
+                        raise ParseError(f"{path} line {number}: + {keyword} not read")
+            take("END")
+            take("SCANCHAINS")
+        elif word == "END":
+            take()
+            take("DESIGN")
+            if position != len(words):
+                raise ParseError(f"{path} line {words[position][1]}: text after END DESIGN")
+        else:
+            raise ParseError(f"{path} line {number}: {word} not read")
+    if declared is None:
+        raise ParseError(f"{path} has no SCANCHAINS section")
+    if declared != len(chains):
+        raise ParseError(f"{path} declares {declared} chains and holds {len(chains)}")
+    return chains
+
+
+def read_netlist_cells(path):
+    """Cells of the design's module: {instance: (master, {pin: net})}, and its assigns."""
+    text = open(path).read()
+    match = re.search(rf"^module\s+{DESIGN}\s*\(.*?\);(.*?)^endmodule", text, re.S | re.M)
+    if not match:
+        raise ParseError(f"{path} has no module {DESIGN}")
+    body = match[1]
+    cells = {}
+    for master, name, connections in re.findall(
+            r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*(\..*?)\);", body, re.S | re.M):
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections):
+            pins[pin] = def_name(net.strip()) if net.startswith("\\") else net
+        cells[def_name(name.strip()) if name.startswith("\\") else name] = (master, pins)
+    assigns = {}
+    for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M):
+        assigns.setdefault(def_name(right), []).append(def_name(left))
+    return cells, assigns
+
+
+def trace_chains(cells, assigns, scan_inputs):
+    """Each chain from scan_in[i], through the scan input of every flop and the buffers and
+    inverters between them, to scan_out[i]: {index: (flops, inversions, problem)}."""
+    loads = {}
+    for name, (master, pins) in cells.items():
+        if SCAN_FLOP.match(master) and "SI" in pins:
+            loads.setdefault(pins["SI"], []).append(("flop", name))
+        elif SCAN_PASSING.match(master) and "A" in pins:
+            if "Y" not in pins:
+                raise ParseError(f"{name} ({master}) has no output Y")
+            loads.setdefault(pins["A"], []).append(("pass", name))
+
+    def successors(net):
+        found = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inversions = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if re.fullmatch(r"scan_out\[\d+\]", net):
+                found.append(("port", net, inversions))
+            for kind, name in loads.get(net, []):
+                if kind == "flop":
+                    found.append(("flop", name, inversions))
+                else:
+                    master, pins = cells[name]
+                    pending.append((pins["Y"], inversions + master.startswith("INV")))
+            pending += [(alias, inversions) for alias in assigns.get(net, [])]
+        return found
+
+    chains = {}
+    for index in scan_inputs:
+        flops = []
+        inversions = 0
+        net = f"scan_in[{index}]"
+        problem = None
+        while True:
+            following = successors(net)
+            if len(following) != 1:
+                after = flops[-1] if flops else f"scan_in[{index}]"
+                problem = f"after {after} the scan path reaches {len(following)} scan inputs or outputs"
+                break
+            kind, name, passed = following[0]
+            inversions += passed
+            if kind == "port":
+                if name != f"scan_out[{index}]":
+                    problem = f"ends at {name}"
+                break
+            if len(flops) > len(cells):
+                problem = "runs in a loop"
+                break
+            flops.append(name)
+            inversions += 1
+            net = cells[name][1].get("QN")
+            if net is None:
+                problem = f"{name} has no QN"
+                break
+        chains[index] = (flops, inversions, problem)
+    return chains
+
+
+def check_scan_chains(report, views, level):
+    name = "scan DEF matches the chains traced in the netlist"
+    chains = read_scan_def(os.path.join(views, SCAN_DEF))
+    cells, assigns = read_netlist_cells(os.path.join(views, f"{level}.v"))
+    ports = read_netlist_ports(os.path.join(views, f"{level}.v"))
+    scan_inputs = sorted(int(match[1]) for port in ports if (match := re.fullmatch(r"scan_in\[(\d+)\]", port)))
+    if not scan_inputs:
+        raise ParseError(f"{level}.v has no scan_in port")
+    traced = trace_chains(cells, assigns, scan_inputs)
+    problems = []
+    notes = []
+    listed = set()
+    by_start = {chain["start"]: (chain_name, chain) for chain_name, chain in chains.items()}
+    for index in scan_inputs:
+        flops, inversions, problem = traced[index]
+        if problem:
+            problems.append(f"chain from scan_in[{index}] in the netlist: {problem}")
+        if f"scan_in[{index}]" not in by_start:
+            problems.append(f"scan_in[{index}]: no chain starts there in the scan DEF")
+            continue
+        chain_name, chain = by_start[f"scan_in[{index}]"]
+        if chain["stop"] != f"scan_out[{index}]":
+            problems.append(f"{chain_name}: stops at {chain['stop']}, not scan_out[{index}]")
+        written = [flop for flop, _, _ in chain["flops"]]
+        listed.update(written)
+        for flop, pin_in, pin_out in chain["flops"]:
+            if (pin_in, pin_out) != ("SI", "QN"):
+                problems.append(f"{chain_name}: {flop} has ( IN {pin_in} ) ( OUT {pin_out} ), not SI and QN")
+                break
+        for position, (netlist_flop, file_flop) in enumerate(zip(flops, written)):
+            if netlist_flop != file_flop:
+                problems.append(f"{chain_name}, flop {position}: {netlist_flop} in the netlist, "
+                                f"{file_flop} in the scan DEF")
+                break
+        if len(flops) != len(written):
+            problems.append(f"{chain_name}: {len(flops)} flops in the netlist, {len(written)} in the scan DEF")
+        notes.append(f"{chain_name} ({chain['partition']}): {len(written)} flops, "
+                     f"{inversions} inversions from scan_in to scan_out")
+    for chain_name, chain in chains.items():
+        if not re.fullmatch(r"scan_in\[\d+\]", chain["start"] or "") or \
+                int(chain["start"][8:-1]) not in scan_inputs:
+            problems.append(f"{chain_name}: starts at {chain['start']}, which is no scan_in port")
+    unlisted = sorted(name for name, (master, _) in cells.items() if SCAN_FLOP.match(master) and name not in listed)
+    if unlisted:
+        problems.append(f"{len(unlisted)} scan flops are on no chain of the scan DEF, {unlisted[0]} first")
+    report.check(name, problems, f"{len(chains)} chains, {len(listed)} flops", notes)
 
 
 # TIMING SESSIONS
@@ -885,6 +1107,8 @@ def main():
                    check_ports, report, views, args.level, models)
     report.attempt("GDS outline, pin shapes and labels match the LEF", check_gds, report, views, args.level,
                    args.flow_home)
+    report.attempt("scan DEF matches the chains traced in the netlist", check_scan_chains, report, views,
+                   args.level)
 
     sessions, compared = plan_sessions(report, args, models, clocks)
     results = run_sessions(sessions, args.work, args.jobs)

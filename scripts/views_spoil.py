@@ -95,6 +95,26 @@ def move_lef_pin(path, name, step):
     replace(path, "\n".join(lines))
 
 
+def swap_scan_flops(path):
+    """Swap two neighbouring flops in the middle of the first chain, and return the one that
+    the netlist has at the first of the two places."""
+    lines = open(path).read().split("\n")
+    elements = []
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["-"] and elements:
+            break
+        if words[1:] == ["(", "IN", "SI", ")", "(", "OUT", "QN", ")"]:
+            elements.append(number)
+    if len(elements) < 4:
+        sys.exit(f"views_spoil: no chain to spoil in {path}")
+    first, second = elements[len(elements) // 2], elements[len(elements) // 2 + 1]
+    name = lines[first].split()[0]
+    lines[first], lines[second] = lines[second], lines[first]
+    replace(path, "\n".join(lines))
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def cut_spef(path):
     with open(path, "rb") as handle:
         data = handle.read()
@@ -108,7 +128,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("fault", choices=(
         "manifest_stale", "model_missing", "netlist_port_renamed", "lef_pin_moved", "gds_outline_grown",
-        "gds_label_missing", "liberty_cell_renamed", "liberty_arc_changed", "spef_cut", "sdc_unknown_port"))
+        "gds_label_missing", "liberty_cell_renamed", "liberty_arc_changed", "spef_cut",
+        "sdc_unknown_port", "scan_order_swapped"))
+    parser.add_argument("--expect", help="file for the name that the check must give, where the fault picks it")
     args = parser.parse_args()
 
     if not os.path.isfile(os.path.join(args.views, MANIFEST)):
@@ -150,6 +172,11 @@ def main():
         if not match:
             sys.exit(f"views_spoil: no setup arc at dir_req_valid in {path}")
         substitute(path, pattern, lambda found: found[1] + f"{float(found[2]) + 40.0:.5f}", re.S)
+    elif fault == "scan_order_swapped":
+        name = swap_scan_flops(os.path.join(folder, f"{DESIGN}.scan.def"))
+        if args.expect:
+            with open(args.expect, "w") as handle:
+                handle.write(name + "\n")
     elif fault == "spef_cut":
         cut_spef(os.path.join(folder, f"{args.level}.spef"))
     elif fault == "sdc_unknown_port":
