@@ -66,6 +66,7 @@ define check_views_selftest
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),gds_label_missing,GDS pin labels match the LEF,drn_rd_valid: no label)
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),liberty_cell_renamed,model links and times in a top (TT),cell)
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),liberty_arc_changed,Liberty against flat timing (SS),dir_req_valid setup)
+	$(call views_fault,$(1),$(2),$(3),$(4),$(5),liberty_early_late,Liberty against flat timing (TT),dir_vrd_valid early)
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),scan_order_swapped,scan DEF matches the chains traced in the netlist,)
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),spef_cut,netlist$(comma) SPEF and SDC in sta (func SS),SPEF)
 	$(call views_fault,$(1),$(2),$(3),$(4),$(5),sdc_unknown_port,netlist$(comma) SPEF and SDC in sta (shift FF),no_such_port)

@@ -28,16 +28,20 @@ SHOWN_PORTS = (
 
 # A model's figure at a port may differ from the flat timing of the views' own netlist and SPEF
 # by at most this, with both timed as write_timing_model times: no derate, no clock uncertainty
-# and no driving cell. Setup and hold at the inputs come out exact. The model has one
-# clock-to-output arc, the latest, so its earliest clock-to-output comes later than the block's
-# own. That difference is hold that a top would count and the block does not have, and it is
-# reported without a bound. On the routed block the SS model's latest clock-to-output comes 9.6
-# to 12.4 ps later than flat timing at every output. The model writer takes the arrival with the
-# output load set aside, then adds the port buffer's delay at each table load less its delay at
-# no load, although the buffer drove its own port wire in that arrival; a top then also adds the
-# wire as the pin's capacitance ("Integration notes", "Checks of the views"). The model errs
-# late, which a top's setup check can stand, so the bar for it is 15 ps.
-TOLERANCE_PS = {"setup": 1.0, "hold": 1.0, "late": 15.0}
+# and no driving cell. Setup and hold at the inputs come out exact. On the routed block the SS
+# model's latest clock-to-output comes 9.6 to 12.4 ps later than flat timing at every output. The
+# model writer takes the arrival with the output load set aside, then adds the port buffer's
+# delay at each table load less its delay at no load, although the buffer drove its own port
+# wire in that arrival; a top then also adds the wire as the pin's capacitance ("Integration
+# notes", "Checks of the views"). The model errs late, which a top's setup check can stand, so
+# the bar for it is 15 ps. The early arc is timed from the block itself at each load of the
+# table, and it must never come later than the block, because a later early arc is hold margin
+# that a top would count and the block does not have. Where a port's own wire is larger than
+# the table's first loads, those loads are extrapolated from no load along a chord, which lies
+# below the block's arrival, so the early arc errs early by up to 4.7 ps (FF, placed estimate,
+# 15 fF port wires) and the bar for it is 5 ps.
+TOLERANCE_PS = {"setup": 1.0, "hold": 1.0, "late": 15.0, "early": 5.0}
+EARLY_LATEST_PS = 0.0
 FIGURES = ("setup", "hold", "late", "early")
 RESETS = ("rst_n", "reg_rst_n")             # bounded by set_max_delay, with no input delay
 
@@ -844,7 +848,15 @@ puts DONE
 MODEL_TOP = r"""
 read_lef %(tech_lef)s
 read_lef %(lef)s
+sta::redirect_string_begin
 read_liberty %(liberty)s
+set output [sta::redirect_string_end]
+puts -nonewline $output
+foreach line [split $output "\n"] {
+  if {[regexp {^(\[WARNING|Warning)} $line]} {
+    puts "LIBERTY_WARNING $line"
+  }
+}
 read_verilog %(top)s
 link_design %(design)s_top
 if {![llength [get_lib_cells -quiet */%(design)s]]} {
@@ -1023,6 +1035,7 @@ def report_tops(report, results):
             continue
         status, text, log = results[("model", corner)]
         problems = session_problems(status, text, log)
+        problems += [f"Liberty: {line}" for line in re.findall(r"^LIBERTY_WARNING (.*)$", text, re.M)]
         figures = read_figures(text, "model")
         if not figures:
             problems.append("the top gives no figure at the block's ports")
@@ -1059,7 +1072,10 @@ def report_comparison(report, results, compared, work):
             if abs(difference) > abs(largest[kind]):
                 largest[kind] = difference
             rows.append(f"{port}\t{kind}\t{model[key]:.3f}\t{flat[key]:.3f}\t{difference:.3f}")
-            if kind in TOLERANCE_PS and abs(difference) > TOLERANCE_PS[kind]:
+            if kind == "early" and round(difference, 3) > EARLY_LATEST_PS:
+                problems.append(f"{port} early: {model[key]:.3f} ps in the model, {flat[key]:.3f} ps flat, "
+                                "later than the block")
+            elif abs(difference) > TOLERANCE_PS[kind]:
                 problems.append(f"{port} {kind}: {model[key]:.1f} ps in the model, {flat[key]:.1f} ps flat, "
                                 f"beyond {TOLERANCE_PS[kind]:.1f} ps")
         table = os.path.join(work, f"figures_{corner}.tsv")
@@ -1074,8 +1090,13 @@ def report_comparison(report, results, compared, work):
                     notes.append(f"{port:<18}{kind:<8}{model[key]:>10.1f}{flat[key]:>10.1f}"
                                  f"{model[key] - flat[key]:>12.2f}{with_ocv:>15}")
         notes.append("largest differences: " + ", ".join(
-            f"{kind} {largest[kind]:+.2f} ps" + (f" (tolerance {TOLERANCE_PS[kind]:.1f})" if kind in TOLERANCE_PS
-                                                  else " (no bound)") for kind in FIGURES))
+            f"{kind} {largest[kind]:+.2f} ps (tolerance {TOLERANCE_PS[kind]:.1f})" for kind in FIGURES)
+            + f", early never later than flat")
+        spreads = [model[(port, "late")] - model[(port, "early")] for port, kind in model
+                   if kind == "late" and (port, "early") in model]
+        if spreads:
+            notes.append(f"early arc ahead of the late one by {min(spreads):.1f} to {max(spreads):.1f} ps "
+                         f"at {len(spreads)} outputs")
         notes.append(f"every compared figure in {table}")
         report.check(name, problems, f"{len(rows)} figures at {len(compared)} ports", notes)
 

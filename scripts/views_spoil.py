@@ -115,6 +115,30 @@ def swap_scan_flops(path):
     return re.sub(r"\\(.)", r"\1", name)
 
 
+def copy_late_arc(path, port):
+    """Give the port's early arc the late arc's tables."""
+    text = open(path).read()
+    start = text.find(f'    pin("{port}") {{\n')
+    end = text.find("\n    }\n", start)
+    if start < 0 or end < 0:
+        sys.exit(f"views_spoil: no pin {port} in {path}")
+    block = text[start:end]
+    groups = block.split("      timing() {\n")[1:]
+    clocked = [group for group in groups if re.search(r"timing_type : (rising|falling)_edge;", group)]
+    if len(clocked) != 3:
+        sys.exit(f"views_spoil: {port} has {len(clocked)} clocked groups, not a late and two early ones")
+    late = dict(re.findall(r"(\w+)\(\w+\) \{\s*index_1\(\"[^\"]*\"\);\s*values\(\"([^\"]*)\"\)", clocked[0]))
+
+    spoiled = block
+    for group in clocked[1:]:
+        spoiled = spoiled.replace(group, re.sub(
+            r'((\w+)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")[^"]*("\))',
+            lambda match: match[1] + late[match[2]] + match[3], group))
+    if spoiled == block:
+        sys.exit(f"views_spoil: the early arc of {port} already equals the late one")
+    replace(path, text[:start] + spoiled + text[end:])
+
+
 def cut_spef(path):
     with open(path, "rb") as handle:
         data = handle.read()
@@ -128,7 +152,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("fault", choices=(
         "manifest_stale", "model_missing", "netlist_port_renamed", "lef_pin_moved", "gds_outline_grown",
-        "gds_label_missing", "liberty_cell_renamed", "liberty_arc_changed", "spef_cut",
+        "gds_label_missing", "liberty_cell_renamed", "liberty_arc_changed", "liberty_early_late", "spef_cut",
         "sdc_unknown_port", "scan_order_swapped"))
     parser.add_argument("--expect", help="file for the name that the check must give, where the fault picks it")
     args = parser.parse_args()
@@ -172,6 +196,8 @@ def main():
         if not match:
             sys.exit(f"views_spoil: no setup arc at dir_req_valid in {path}")
         substitute(path, pattern, lambda found: found[1] + f"{float(found[2]) + 40.0:.5f}", re.S)
+    elif fault == "liberty_early_late":
+        copy_late_arc(os.path.join(folder, f"{DESIGN}_TT.lib"), "dir_vrd_valid")
     elif fault == "scan_order_swapped":
         name = swap_scan_flops(os.path.join(folder, f"{DESIGN}.scan.def"))
         if args.expect:
