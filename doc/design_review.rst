@@ -142,4 +142,23 @@ The release build found one more case in its ECO's route, shown by that run befo
      - The route is a stage of its own in a new session on the ECO's global route. Every signal net is routed again from the guides, and the stage stops with an error when violations are left.
      - the release build's ECO route (no violation after its fifth repair pass), record "Release build"
 
+A reading of the released views found two more cases. Both fixes have so far run on a copy of the scan stage's database only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A top loads test patterns into `fpa` and needs each chain's flop order. The views held no order, and the integration notes pointed to the build report `reports/scan_chains.txt`, which names only each chain's first and last flop, so the top could not place a bit in any chain.
+     - serious
+     - Each level's views hold `fpa.scan.def` (`SCANCHAINS`), traced in its database from `scan_in[i]` to `scan_out[i]` and held to the scan stage's report, `fpa`'s for the ECO. The manifest lists it.
+     - check_views "scan DEF matches the chains traced in the netlist", and its self-test fault `scan_order_swapped` (two flops of chain 0 swapped, the first one named)
+   * - A top that times hold on the models sees each output of `fpa` up to 40.9 ps at SS (27.6 ps at TT, 21.1 ps at FF) later than the block drives it, because `write_timing_model` writes the latest clock-to-output only. A receiver with less hold slack than that passes at the top and fails in silicon.
+     - serious
+     - Every clocked output gets an early arc from its clock pin, timed from the block's own earliest arrival at each load of the late arc's index, never later than the block and never later than the late arc.
+     - check_views "Liberty against flat timing" (early within 5 ps and never later than flat), and its self-test fault `liberty_early_late` (early arc of `dir_vrd_valid` a copy of the late one)
+
 Raised without a failing case, and settled in the interface specification: writebacks in flight at an activation (writebacks always proceed), the drain's wait (8 cycles after allocation against the directory's 4-cycle table contract), stamp wrap (ages are compared modulo 2^16), completion kinds 2 and 3 (counted and dropped), clearing the enable in mid-traffic (held tokens and slots finish normally), late acknowledgments after a reset (the network's ordering contract), a synchronizer's first stage feeding a scan successor (no chain ends there), and the ECO's margins (judged after the first layout).

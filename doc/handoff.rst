@@ -8,6 +8,8 @@ fpa
 
 `make views` writes the views into `build/flow/fpa/views/`: `fpa.gds` (the regfiles are empty cells, since the kit ships no layout for them), `fpa.lef`, `fpa_SS.lib`, `fpa_TT.lib` and `fpa_FF.lib` (one corner a session), the routed netlist `fpa.v` without fill and taps, `fpa.spef` (the one extraction that sign-off times every corner on), `fpa.func.sdc`, `fpa.shift.sdc` and `fpa.model.sdc`, and `manifest.txt` with the commit, the run and every file's size and sha256. In the release build all 18 read-back checks passed. The models agree exactly with flat timing for setup and hold at the inputs. Their latest clock-to-output reads up to 12.4 ps later than flat timing at SS (7.8 ps at TT, 5.7 ps at FF), because the model writer counts the port buffer's delay into its own wire twice ("Integration notes", section "Checks of the views").
 
+Since release 1.0, `make views` also writes `fpa.scan.def` with every scan chain in shift order, and each timing model carries an early clock-to-output arc beside the late one, so a top can time hold on the models ("Integration notes", sections "Views" and "Scan chains"). Both have so far been written and checked only on a copy of the scan stage's database, not on a routed layout, so the release views have neither.
+
 .. list-table::
    :header-rows: 1
 
@@ -37,11 +39,11 @@ fpa
 What the top must do:
 
 - Clock. The port budgets count from the mean clock arrival at the port registers (the table above), which the models carry as the block's insertion delay, so the top must balance its clock at `clk` to it.
-- Scan. Nine chains, `scan_in[i]` to `scan_out[i]`, eight in `core_clk` and the last in `reg_clk`. Every scan flop inverts, and the order of each chain is in `build/flow/fpa/reports/scan_chains.txt`.
+- Scan. Nine chains, `scan_in[i]` to `scan_out[i]`, eight in `core_clk` and the last in `reg_clk`. Every scan flop inverts, and the order of each chain is in `fpa.scan.def` among the views. The release views predate that file, and the build's `reports/scan_chains.txt` names only each chain's first and last flop.
 - Power. The M8 and M9 straps are the supply pins, 1.6 um wide, each net every 10.8 um. The requirement allows 2.5% of static drop on each rail, and the block's own drop above is part of it, so the top has the rest.
 - Monitor keep-out. x 44.456 to 80.020 um and y 36.680 to 70.025 um in the block's coordinates, with no M1 to M3 shape inside and no cell within 2 um of it.
 - Regfiles. They have a typical Liberty view only, so their read paths, their hold, their power and the IR drop are estimates.
-- Models. They carry no on-chip variation and one clock-to-output arc each, the latest, so a top that times them must add the derates and keep hold margin at the receivers of the block's outputs, or time the block flat.
+- Models. They carry no on-chip variation, so a top that times them must add the derates or time the block flat. The release models have one clock-to-output arc each, the latest, so a top that times hold on them must also keep hold margin at the receivers of the block's outputs (up to 40.9 ps at SS). Models written since release 1.0 carry an early arc for hold.
 
 `signoff run signoff/fpa.toml --record` and then `signoff run signoff/fpa.toml --release` on the release build each ended SIGNOFF PASS, with 28 and 29 checks (record "Release build").
 
@@ -84,6 +86,6 @@ fpa_eco
 
 `signoff run signoff/fpa_eco.toml --record` and then `signoff run signoff/fpa_eco.toml --release` on the release build ended SIGNOFF PASS with 29 and 30 checks, among them `frozen` (ports, pins, pin order, outline, M8 and M9 unchanged), and our ECO check, floorplan check and scan shift simulation passed on the routed ECO level (record "Release build").
 
-What the top must do is the same as for `fpa`. Its clock must balance to the arrival in the table above, 10.8 ps later at SS than for `fpa`, so a top built on `fpa`'s views must take the new ones. The ECO moves no scan flop, so the chains keep `fpa`'s order.
+What the top must do is the same as for `fpa`. Its clock must balance to the arrival in the table above, 10.8 ps later at SS than for `fpa`, so a top built on `fpa`'s views must take the new ones. The ECO moves no scan flop, so the chains keep `fpa`'s order. `make eco-views` writes `fpa_eco`'s scan DEF from the ECO's own database and stops when a chain's length, first flop or last flop differs from `fpa`'s scan report.
 
 Open for `fpa_eco`: the starting utilization (the floorplan of `fpa`). The clock slew at TT is met with 1.1 ps to spare (58.9 ps against 60 ps).

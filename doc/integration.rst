@@ -27,8 +27,34 @@ Views
      - constraints of the functional and scan shift modes
    * - `fpa.model.sdc`
      - the functional constraints that the timing models were written from
+   * - `fpa.scan.def`
+     - the order of every scan chain, as the `SCANCHAINS` section of a DEF
 
 Each timing model is written in an OpenROAD session with only its own corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models come from the functional SDC without its `set_driving_cell`, so the top's own drivers are not counted twice. Clocks are propagated, so the models include the block's clock insertion delay.
+
+`write_timing_model` gives each output one clock-to-output arc, the latest, so a top that timed hold on it would see every output change later than it does. The same session therefore adds an early arc to every clocked output, with the same clock pin, timing type and load index as the late arc. Its tables hold the earliest arrival at the port and its slew, timed on the block without derates at each load of the index, less the pin capacitance that the model states for the port's own wire. An index below that capacitance is extrapolated from no load and the next index. A top takes the smaller arc for hold and the larger for setup. No early figure exceeds the late one at the same index, so setup at the top is unchanged, and delays are rounded down, so the early arc never comes later than the block.
+
+The early arc is written as two `timing()` groups, one with the rising and one with the falling tables. OpenSTA maps a group that matches an earlier one in pins, timing type and transitions onto that earlier group, so a single early group with both transitions would time exactly as the late arc. We also read the SPEF again before each load of the index is timed. The timer keeps the reduced network of each port net from its first update and times every later `set_load` on that port with it.
+
+Scan chains
+-----------
+
+`fpa.scan.def` holds the nine chains in shift order, traced in the level's own database from `scan_in[i]` to `scan_out[i]` through each flop's scan input and the buffers and inverters between flops. The generator stops when a chain's length, first flop or last flop differs from the scan stage's report. For `fpa_eco` it is held to `fpa`'s report, since the ECO moves no scan flop and keeps `fpa`'s chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - `chain_0` to `chain_7`
+     - `core_clk`
+     - `scan_in[0]` to `scan_in[7]`, `scan_out[0]` to `scan_out[7]`
+   * - `chain_8`
+     - `reg_clk`
+     - `scan_in[8]`, `scan_out[8]`
+
+Each chain is one `- chain_i` statement with `+ PARTITION` naming its clock, `+ START PIN scan_in[i]`, `+ ORDERED` with every flop from the scan input onwards as `NAME ( IN SI ) ( OUT QN )`, and `+ STOP PIN scan_out[i]`. Names are written as in the layout's DEF, with brackets inside a name escaped (`u_req.line_r0\[5\]_reg`). Every scan flop is an `SDFH` cell whose `QN` output inverts. The scan stage adds an inverter at `scan_out` for a chain of odd length, so every chain returns its `scan_in` bits unchanged after as many shift cycles as it has flops.
 
 Checks of the views
 -------------------
@@ -53,9 +79,11 @@ There is one SPEF for each level. Sign-off extracts once for each rule set and t
    * - netlist, SPEF and SDC in `sta`, each mode at each corner
      - the SPEF does not read, a net with loads has no parasitics, or the SDC reads with an error or a warning. Setup and hold WNS and TNS are printed and left to sign-off to judge.
    * - model in a top, in OpenROAD
-     - a top netlist, written at run time into the check's work folder, does not link with the LEF and one model, or gives no timing at the block's ports
+     - a top netlist, written at run time into the check's work folder, does not link with the LEF and one model, gives no timing at the block's ports, or OpenSTA warns while it reads the model
+   * - scan chains
+     - the scan DEF does not read, or a chain traced in the views' netlist from `scan_in[i]` through each flop's `SI` pin, buffers and inverters to `scan_out[i]` differs from the file in a flop or its place, or a scan flop is on no chain. The first flop out of place is named.
    * - Liberty against flat timing, at each corner
-     - at a port of `dir_`, `net_`, `drn_` or `reg_`, the model's figure differs from the flat timing of the views' own netlist and SPEF by more than the tolerance below
+     - at a port of `dir_`, `net_`, `drn_` or `reg_`, the model's figure differs from the flat timing of the views' own netlist and SPEF by more than the tolerance below, or an output's early figure comes later than flat timing
 
 For the comparison, both sides are timed as `write_timing_model` times the block: no derate, no clock uncertainty and no driving cell. The top has zero port delays and propagated clocks. With ideal clocks, OpenSTA moves the block's clock pin earlier by the model's `max_clock_tree_path`, so that the block's registers see the ideal edge. Every port of the four interfaces is compared, the check prints a few of each, and `figures_CORNER.tsv` in the work folder holds them all.
 
@@ -84,11 +112,11 @@ For the comparison, both sides are timed as `write_timing_model` times the block
      - 15 ps
    * - early
      - outputs
-     - the arc's earlier transition
+     - the top's earliest arrival at the port, from the early arc
      - earliest arrival at the port
-     - none
+     - 5.0 ps, and never later than flat
 
-On the routed views of the release build (record "Release build") all 18 checks passed. The largest differences between model and flat timing were:
+On the routed views of the release build (record "Release build") all 18 checks passed. Those views had no scan DEF and no early arc. The largest differences between model and flat timing were:
 
 .. list-table::
    :header-rows: 1
@@ -122,13 +150,39 @@ Setup and hold at the inputs come out exact. The models' latest clock-to-output 
 
 So the buffer's delay from no load to its wire's load is counted once more than it occurs. That is about 12 ps at SS. Every timed output is driven by a BUFx2 port buffer beside its pin, so every output shows about the same gap. A top that reads the models sees each output that much late. That costs its setup and does not hide a hold miss.
 
-The model has one clock-to-output arc, the latest. A top therefore sees each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That is hold margin the top would count but does not have. A top that times the models must keep that much hold margin at the receivers of `fpa`'s outputs, or time the block flat.
+The release models had the late arc alone, so a top saw each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That was hold margin a top would count but did not have, and it is what the early arc removes. The early arc has not yet been written on a routed layout. On a copy of the scan stage's database, with the placement estimate and ideal clocks, the checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - late
+     - early, before
+     - early, with the early arc
+     - early arc ahead of the late one
+   * - SS
+     - -4.90 ps
+     - +15.07 ps
+     - -0.38 to 0.00 ps
+     - 3.7 to 24.2 ps
+   * - TT
+     - -5.40 ps
+     - +9.66 ps
+     - -2.78 to 0.00 ps
+     - 2.2 to 9.7 ps
+   * - FF
+     - -6.08 ps
+     - +6.64 ps
+     - -4.69 to 0.00 ps
+     - 1.0 to 7.6 ps
+
+The setup, hold and late figures were the same at every port before and after. Every early figure more than 0.2 ps ahead of flat timing belongs to one of four `net_` outputs (`net_tx_valid`, `net_tx_data[2]`, `net_tx_data[3]` and `net_tx_data[5]`) whose port wires the estimate puts at 12.8 to 16.5 fF. Their tables' first loads lie below that wire and are extrapolated along a chord from no load, which errs early. This sets the early tolerance of 5 ps.
 
 The models carry no on-chip variation, because `write_timing_model` sets the SDC's derates aside. The check's last column gives the flat figure with the 5% derates. At SS on the routed views, the derates moved the setup figure at the inputs by 5 to 40 ps, and the hold figure by 6 to 27 ps, for the ports that the check prints. A top that times the models must add that margin or time the block flat.
 
 The SDCs source `/opt/signoff/sdc.tcl` for the port budgets, so a top that reads them needs that file.
 
-`make views-placed` writes the same views from a copy of the placed database into `build/views_dev/fpa/` and checks them there. It uses the placement estimate for parasitics and ideal clocks, so the scripts can run before a routed layout exists. Its figures are estimates and are not handed off. On that copy the late clock-to-output read 4.6 to 5.7 ps early. Why the sign differs from the routed views was not examined.
+`make views-placed` writes the same views from a copy of the scan stage's database (`PLACED_STAGE=3_scan`, or `4_cts`) into `build/views_dev/fpa/` and checks them there. It uses the placement estimate for parasitics and ideal clocks (`PLACED_CLOCKS=propagated` for `4_cts`), so the scripts can run before a routed layout exists. Its figures are estimates and are not handed off. On a copy of `3_place` the late clock-to-output read 4.6 to 5.7 ps early, and on a copy of `3_scan` up to 6.1 ps early. Why the sign differs from the routed views was not examined.
 
 Outline, pins and supplies
 --------------------------
@@ -154,7 +208,7 @@ Signals use M1 to M7. `VDD` and `VSS` are the M8 and M9 straps, 1.6 um wide at a
 Clocks and modes
 ----------------
 
-`clk` carries `core_clk` at 1.111 ns. `reg_clk` is asynchronous to it at 10 ns. In scan shift both run at 10 ns with `scan_en` at 1. The register port crossings are inside the block and bounded there, so the top sees `reg_` ports timed to `reg_clk` only. There are nine scan chains (`scan_in[8:0]` to `scan_out[8:0]`), eight in `core_clk` and the last in `reg_clk`. Every scan flop inverts, so the top's pattern generator must use the chain order in `reports/scan_chains.txt`.
+`clk` carries `core_clk` at 1.111 ns. `reg_clk` is asynchronous to it at 10 ns. In scan shift both run at 10 ns with `scan_en` at 1. The register port crossings are inside the block and bounded there, so the top sees `reg_` ports timed to `reg_clk` only. There are nine scan chains (`scan_in[8:0]` to `scan_out[8:0]`), eight in `core_clk` and the last in `reg_clk`. Every scan flop inverts, so the top's pattern generator must use the chain order in `fpa.scan.def` ("Scan chains" above).
 
 Timing at the ports
 -------------------
