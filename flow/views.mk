@@ -106,11 +106,13 @@ check-eco-views-selftest:
 
 # PLACED VIEWS
 # The same views and checks on a copy of a placed database with its scan chains (3_scan or
-# 4_cts), with the placement estimate for parasitics and ideal clocks, so that the scripts can
-# run before a routed layout exists. Their figures are estimates and are not handed off. The
-# database is copied, not made, so this never starts a flow stage.
+# 4_cts), with the placement estimate for parasitics, so that the scripts can run before a
+# routed layout exists. Clocks are ideal unless PLACED_CLOCKS=propagated, which suits 4_cts and
+# its clock tree. Their figures are estimates and are not handed off. The database is copied,
+# not made, so this never starts a flow stage.
 PLACED_DIR := build/views_dev/fpa
 PLACED_STAGE ?= 3_scan
+PLACED_CLOCKS ?= ideal
 PLACED_ODB ?= $(FLOW_DIR)/$(PLACED_STAGE).odb
 PLACED_SCAN_REPORT ?= $(dir $(PLACED_ODB))reports/scan_chains.txt
 
@@ -122,7 +124,7 @@ views-placed:
 	cp -p $(PLACED_SCAN_REPORT) $(PLACED_DIR)/reports/scan_chains.txt
 	FLOW_DIR=$(PLACED_DIR) TECH_DIR=$(TECH_DIR) VIEWS_STAGE=$(PLACED_STAGE) $(VIEWS_OPENROAD) scripts/views_placed.tcl \
 	  > $(PLACED_DIR)/logs/placed.log 2>&1 || { tail -20 $(PLACED_DIR)/logs/placed.log; exit 1; }
-	$(call write_views,$(PLACED_DIR),$(PLACED_STAGE),$(TECH_DIR),$(FLOW_HOME),fpa,signoff/fpa.toml,ideal,,$(PLACED_DIR)/reports/scan_chains.txt)
+	$(call write_views,$(PLACED_DIR),$(PLACED_STAGE),$(TECH_DIR),$(FLOW_HOME),fpa,signoff/fpa.toml,$(PLACED_CLOCKS),,$(PLACED_DIR)/reports/scan_chains.txt)
 	$(call check_views,$(PLACED_DIR)/views,fpa,$(TECH_DIR),$(FLOW_HOME),$(PLACED_DIR)/views_check)
 
 check-views-placed:

@@ -187,8 +187,9 @@ foreach key [array names early] {
 # The early arc is written as two groups, one for each output transition. OpenSTA maps a group
 # that matches another in pins, type and transitions onto the first one, so an early group
 # with both transitions would time exactly as the late one. No early figure may exceed the late
-# one at the same index, so that setup at a top stays as the late arc gives it. Delays are
-# rounded down, so that the early arc never comes later than the block.
+# one at the same index, so that setup at a top stays as the late arc gives it. Every delay is
+# written 0.1 ps early and rounded down, because a top interpolates between the loads of the
+# index, and on the placed views of 4_cts that put two outputs 1 fs behind the block at FF.
 proc early_values {key column late} {
   global early unloaded
   if {![info exists early($key)]} {
@@ -201,7 +202,7 @@ proc early_values {key column late} {
     error "Early arcs: [llength $values] early values for [llength $late] late ones at $key"
   }
   if {$column == 2} {
-    return [join [lmap value $values limit $late {format %.5f [expr {floor(min($value, $limit) * 1e5) / 1e5}]}] ","]
+    return [join [lmap value $values limit $late {format %.5f [expr {floor((min($value, $limit) - 0.1) * 1e5) / 1e5}]}] ","]
   }
   return [join [lmap value $values limit $late {format %.5f [expr {min($value, $limit)}]}] ","]
 }

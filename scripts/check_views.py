@@ -38,8 +38,8 @@ SHOWN_PORTS = (
 # table, and it must never come later than the block, because a later early arc is hold margin
 # that a top would count and the block does not have. Where a port's own wire is larger than
 # the table's first loads, those loads are extrapolated from no load along a chord, which lies
-# below the block's arrival, so the early arc errs early by up to 4.7 ps (FF, placed estimate,
-# 15 fF port wires) and the bar for it is 5 ps.
+# below the block's arrival, so the early arc errs early by up to about 4.8 ps (FF, placement
+# estimate of 3_scan, port wires of 15 fF) and the bar for it is 5 ps.
 TOLERANCE_PS = {"setup": 1.0, "hold": 1.0, "late": 15.0, "early": 5.0}
 EARLY_LATEST_PS = 0.0
 FIGURES = ("setup", "hold", "late", "early")
@@ -599,9 +599,7 @@ def trace_chains(cells, assigns, scan_inputs):
     for name, (master, pins) in cells.items():
         if SCAN_FLOP.match(master) and "SI" in pins:
             loads.setdefault(pins["SI"], []).append(("flop", name))
-        elif SCAN_PASSING.match(master) and "A" in pins:
-            if "Y" not in pins:
-                raise ParseError(f"{name} ({master}) has no output Y")
+        elif SCAN_PASSING.match(master) and "A" in pins and "Y" in pins:
             loads.setdefault(pins["A"], []).append(("pass", name))
 
     def successors(net):

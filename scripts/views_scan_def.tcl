@@ -63,6 +63,7 @@ proc scan_successors {net} {
   return $found
 }
 
+# CHAINS
 set chains {}
 set instance_count [llength [$block getInsts]]
 set index 0
