@@ -32,7 +32,7 @@ Views
 
 Each timing model is written in an OpenROAD session with only its own corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models come from the functional SDC without its `set_driving_cell`, so the top's own drivers are not counted twice. Clocks are propagated, so the models include the block's clock insertion delay.
 
-`write_timing_model` gives each output one clock-to-output arc, the latest, so a top that timed hold on it would see every output change later than it does. The same session therefore adds an early arc to every clocked output, with the same clock pin, timing type and load index as the late arc. Its tables hold the earliest arrival at the port and its slew, timed on the block without derates at each load of the index, less the pin capacitance that the model states for the port's own wire. An index below that capacitance is extrapolated from no load and the next index. A top takes the smaller arc for hold and the larger for setup. No early figure exceeds the late one at the same index, so setup at the top is unchanged, and delays are rounded down, so the early arc never comes later than the block.
+`write_timing_model` gives each output one clock-to-output arc, the latest, so a top that timed hold on it would see every output change later than it does. The same session therefore adds an early arc to every clocked output, with the same clock pin, timing type and load index as the late arc. Its tables hold the earliest arrival at the port and its slew, timed on the block without derates at each load of the index, less the pin capacitance that the model states for the port's own wire. An index below that capacitance is extrapolated from no load and the next index. A top takes the smaller arc for hold and the larger for setup. No early figure exceeds the late one at the same index, so setup at the top is unchanged. Delays are written 0.1 ps early and rounded down, so the early arc never comes later than the block.
 
 The early arc is written as two `timing()` groups, one with the rising and one with the falling tables. OpenSTA maps a group that matches an earlier one in pins, timing type and transitions onto that earlier group, so a single early group with both transitions would time exactly as the late arc. We also read the SPEF again before each load of the index is timed. The timer keeps the reduced network of each port net from its first update and times every later `set_load` on that port with it.
 
@@ -54,7 +54,7 @@ Scan chains
      - `reg_clk`
      - `scan_in[8]`, `scan_out[8]`
 
-Each chain is one `- chain_i` statement with `+ PARTITION` naming its clock, `+ START PIN scan_in[i]`, `+ ORDERED` with every flop from the scan input onwards as `NAME ( IN SI ) ( OUT QN )`, and `+ STOP PIN scan_out[i]`. Names are written as in the layout's DEF, with brackets inside a name escaped (`u_req.line_r0\[5\]_reg`). Every scan flop is an `SDFH` cell whose `QN` output inverts. The scan stage adds an inverter at `scan_out` for a chain of odd length, so every chain returns its `scan_in` bits unchanged after as many shift cycles as it has flops.
+Each chain is one `- chain_i` statement with `+ PARTITION` naming its clock, `+ START PIN scan_in[i]`, `+ ORDERED` with every flop from the scan input onwards as `NAME ( IN SI ) ( OUT QN )`, and `+ STOP PIN scan_out[i]`. Names are written as in the layout's DEF, with brackets inside a name escaped (``u_req.line_r0\[5\]_reg``). Every scan flop is an `SDFH` cell whose `QN` output inverts. The scan stage adds an inverter at `scan_out` for a chain of odd length, so every chain returns its `scan_in` bits unchanged after as many shift cycles as it has flops.
 
 Checks of the views
 -------------------
@@ -150,7 +150,7 @@ Setup and hold at the inputs come out exact. The models' latest clock-to-output 
 
 So the buffer's delay from no load to its wire's load is counted once more than it occurs. That is about 12 ps at SS. Every timed output is driven by a BUFx2 port buffer beside its pin, so every output shows about the same gap. A top that reads the models sees each output that much late. That costs its setup and does not hide a hold miss.
 
-The release models had the late arc alone, so a top saw each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That was hold margin a top would count but did not have, and it is what the early arc removes. The early arc has not yet been written on a routed layout. On a copy of the scan stage's database, with the placement estimate and ideal clocks, the checks gave:
+The release models had the late arc alone, so a top saw each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That was hold margin a top would count but did not have, and it is what the early arc removes. The early arc has not yet been written on a routed layout. On a copy of the clock tree stage's database (`4_cts`), with the placement estimate and propagated clocks, the checks gave the figures below. The column "before" times the same models with their early arcs taken out.
 
 .. list-table::
    :header-rows: 1
@@ -158,25 +158,27 @@ The release models had the late arc alone, so a top saw each output arrive at it
    * - Corner
      - late
      - early, before
-     - early, with the early arc
+     - early
      - early arc ahead of the late one
    * - SS
-     - -4.90 ps
-     - +15.07 ps
-     - -0.38 to 0.00 ps
-     - 3.7 to 24.2 ps
+     - +9.5 to +12.0 ps
+     - +19.1 to +38.4 ps
+     - -0.35 to -0.10 ps
+     - 20.4 to 53.3 ps
    * - TT
-     - -5.40 ps
-     - +9.66 ps
-     - -2.78 to 0.00 ps
-     - 2.2 to 9.7 ps
+     - +6.6 to +7.8 ps
+     - +13.0 to +25.0 ps
+     - -0.24 to -0.10 ps
+     - 13.6 to 30.1 ps
    * - FF
-     - -6.08 ps
-     - +6.64 ps
-     - -4.69 to 0.00 ps
-     - 1.0 to 7.6 ps
+     - +4.5 to +5.4 ps
+     - +9.3 to +18.6 ps
+     - -0.21 to -0.10 ps
+     - 9.5 to 19.9 ps
 
-The setup, hold and late figures were the same at every port before and after. Every early figure more than 0.2 ps ahead of flat timing belongs to one of four `net_` outputs (`net_tx_valid`, `net_tx_data[2]`, `net_tx_data[3]` and `net_tx_data[5]`) whose port wires the estimate puts at 12.8 to 16.5 fF. Their tables' first loads lie below that wire and are extrapolated along a chord from no load, which errs early. This sets the early tolerance of 5 ps.
+The setup, hold and late figures were the same at every port with and without the early arc, and the late figures match those of the routed release views. Each early delay is written 0.1 ps early, which is the smallest difference above. Without that margin, two outputs at FF came 1 fs later than flat timing, because a top interpolates between the loads of the index.
+
+On a copy of the scan stage's database (`3_scan`) with ideal clocks, before that margin was added, the early figures lay 0 to 0.38 ps ahead of flat timing at SS, up to 2.78 ps at TT and up to 4.69 ps at FF. Every early figure more than 0.2 ps ahead belonged to one of four `net_` outputs (`net_tx_valid`, `net_tx_data[2]`, `net_tx_data[3]` and `net_tx_data[5]`) whose port wires the estimate puts at 12.8 to 16.5 fF. Their tables' first loads lie below that wire and are extrapolated along a chord from no load, which errs early. This sets the early tolerance of 5 ps.
 
 The models carry no on-chip variation, because `write_timing_model` sets the SDC's derates aside. The check's last column gives the flat figure with the 5% derates. At SS on the routed views, the derates moved the setup figure at the inputs by 5 to 40 ps, and the hold figure by 6 to 27 ps, for the ports that the check prints. A top that times the models must add that margin or time the block flat.
 
