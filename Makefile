@@ -142,7 +142,7 @@ check-floorplan-selftest: $(CHECKED_ODB)
 	$(call expect_failure,m2_wire_in_keepout,flow/fpa/setup.tcl $(FLOW_DIR)/2_floorplan.odb $(SELFTEST_DIR)/m2_wire_in_keepout.odb,^FAIL  monitor keep-out free of M1 to M3 shapes)
 	$(OPENROAD_PYTHON) scripts/plant_floorplan_fault.py $< $(SELFTEST_DIR)/grown_netlist.odb grown_netlist flow/fpa/setup.tcl
 	$(call expect_failure,grown_netlist,flow/fpa/setup.tcl $(FLOW_DIR)/2_floorplan.odb $(SELFTEST_DIR)/grown_netlist.odb,^FAIL  instances as planned)
-	sed 's/^set start_utilization .*/set start_utilization 0.60/' flow/fpa/setup.tcl > $(SELFTEST_DIR)/setup.tcl
+	sed 's/^set start_utilization .*/set start_utilization 0.45/' flow/fpa/setup.tcl > $(SELFTEST_DIR)/setup.tcl
 	$(call expect_failure,start_utilization,$(SELFTEST_DIR)/setup.tcl $(FLOW_DIR)/2_floorplan.odb $<,^FAIL  starting utilization)
 	sed 's/^set signal_layers .*/set signal_layers M2-M9/' flow/fpa/setup.tcl > $(SELFTEST_DIR)/layers.tcl
 	$(call expect_failure,signal_layers,$(SELFTEST_DIR)/layers.tcl $(FLOW_DIR)/2_floorplan.odb $<,^FAIL  routing layers)

@@ -47,7 +47,7 @@ What the top must do:
 
 `signoff run signoff/fpa.toml --record` and then `signoff run signoff/fpa.toml --release` on the release build each ended SIGNOFF PASS, with 28 and 29 checks (record "Release build").
 
-Open for `fpa`: the starting utilization (52.95% against 52%, listed in `signoff/pending`). The clock slew at TT is met with 1.2 ps to spare (58.8 ps against 60 ps), so the margin is thin.
+Open for `fpa` at release 1.0: the starting utilization (52.95% against 52%, listed in `signoff/pending` at that commit). The clock slew at TT is met with 1.2 ps to spare (58.8 ps against 60 ps), so the margin is thin.
 
 fpa_eco
 -------

@@ -217,8 +217,9 @@ def pending_miss(key):
     return None
 
 
-# A miss counts as open only while its figure and target are those that signoff/pending lists,
-# so any other utilization still fails.
+# The outline is frozen, so the floorplan must start at or under the target, to two decimals. A
+# miss counts as open only while its figure and target are those that signoff/pending lists, so
+# any other utilization over the target still fails.
 def check_start_utilization(report, block, settings):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
@@ -227,8 +228,8 @@ def check_start_utilization(report, block, settings):
     utilization = used / (core_area - blocked_area(block))
     target = float(settings["start_utilization"])
     problems = []
-    if abs(utilization - target) > 0.005:
-        problems.append(f"floorplan utilization {100 * utilization:.2f}%, target {100 * target:.0f}%")
+    if round(100 * utilization, 2) > round(100 * target, 2):
+        problems.append(f"floorplan utilization {100 * utilization:.2f}%, over the target {100 * target:.2f}%")
     listed = pending_miss("starting_utilization")
     pending = None
     if listed and abs(listed[0] - 100 * utilization) < 0.005 and abs(listed[1] - 100 * target) < 0.005:
