@@ -161,4 +161,27 @@ A reading of the released views found two more cases. Both fixes have so far run
      - Every clocked output gets an early arc from its clock pin, timed from the block's own earliest arrival at each load of the late arc's index, never later than the block and never later than the late arc.
      - check_views "Liberty against flat timing" (early within 5 ps and never later than flat), and its self-test fault `liberty_early_late` (early arc of `dir_vrd_valid` a copy of the late one)
 
+A reading of release 1.0's records and of its rebuild found three more, on the margins that release 1.1 must hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The clock slew at TT was 58.8 ps (`fpa`) and 58.9 ps (`fpa_eco`) against 60 ps, so a tree that moves by a few buffers fails it. The routed timing stage buffered only register clock pins over 65 ps at SS, and only on the rising edge.
+     - minor
+     - The stage buffers every group of register clock pins over 60 ps at SS on either edge, for a target of 57 ps at TT. At the clock tree stage of release 1.0 a pin's TT slew was 0.79 to 0.87 of its SS slew.
+     - `signoff` clocks on both levels of the release 1.1 build (not yet run). The build's timing stage buffered three groups (7 pins).
+   * - The worst setup path at SS of both levels ended at the enable of a head-age clock gate (`u_age.b_core[0]_reg` to `u_age.g_head[55].u_gate.u_icg/ENA` in `fpa_eco`), whose clock came 127 ps before the launching flop's.
+     - minor
+     - None in the tree. The tree builder hangs each gate ahead by the delay of the gate and the two buffer levels under it, so that its 21 flops are clocked with every other register. A later gate clock would make those flops late by the same amount, and the head stamps behind them end the next worst paths. The smaller netlist leaves the gates' enables out of the 20 worst paths after placement and after the clock tree's repair.
+     - record "Area recovery for release 1.1" (paths at the clock tree stage), and `signoff` slack on the release 1.1 build (not yet run)
+   * - 3,160 hold delay cells (323 um2) stood after the clock tree, 1,766 of them on scan links from one gated tree to another, because the chains were ordered by placement alone.
+     - minor
+     - Each chain keeps the flops behind one clock gate together. The clock tree stage found 1,245 hold endpoints against 2,886.
+     - the clock tree stage of the release 1.1 build, the scan shift simulation and the scan DEF's read-back (not yet run on it)
+
 Raised without a failing case, and settled in the interface specification: writebacks in flight at an activation (writebacks always proceed), the drain's wait (8 cycles after allocation against the directory's 4-cycle table contract), stamp wrap (ages are compared modulo 2^16), completion kinds 2 and 3 (counted and dropped), clearing the enable in mid-traffic (held tokens and slots finish normally), late acknowledgments after a reset (the network's ordering contract), a synchronizer's first stage feeding a scan successor (no chain ends there), and the ECO's margins (judged after the first layout).

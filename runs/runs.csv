@@ -70,3 +70,28 @@ release-build,2026-12-23,addb537,fpa_eco route stage (extracted),69958,9638.8,57
 release-build,2026-12-23,3cc6019,fpa_eco final (signoff --record),69958,9638.8,57.56,54.18,0.0096,0.0,0.0050,,0
 release-build,2026-12-23,3cc6019,final (signoff --release),68661,9590.4,57.33,53.97,0.0118,0.0,0.0050,,0
 release-build,2026-12-23,6156e15,fpa_eco final (signoff --release),69958,9638.8,57.56,54.18,0.0096,0.0,0.0050,,0
+area-trial-six-xp,2026-12-23,uncommitted tree,floorplan,68546,7869.4,49.10,46.28,,,,,
+area-trial-six-xp-no-buffering,2026-12-23,uncommitted tree,floorplan,64548,7512.2,47.39,44.69,,,,,
+area-trial-six-xp-no-buffering,2026-12-23,uncommitted tree,global_place,72383,8253.4,50.94,48.00,-0.2154,-240.8,,,
+area-trial-no-buffering,2026-12-23,uncommitted tree,floorplan,58052,8321.5,51.26,48.30,,,,,
+area-trial-no-buffering,2026-12-23,uncommitted tree,global_place,63403,8845.4,53.77,50.64,-0.0570,-12.2,,,
+area-trial-no-buffering,2026-12-23,uncommitted tree,place,63416,8846.8,53.78,50.65,0.0323,0.0,,,
+area-trial-no-buffering-xor-xp,2026-12-23,uncommitted tree,floorplan,58156,8184.9,50.61,47.69,,,,,
+area-trial-no-buffering-five-xp,2026-12-23,uncommitted tree,floorplan,62749,7585.0,47.74,45.01,,,,,
+area-trial-no-buffering-five-xp,2026-12-23,uncommitted tree,global_place,69390,8229.2,50.82,47.89,-0.1213,-78.3,,,
+area-trial-no-buffering-five-xp,2026-12-23,uncommitted tree,place,69399,8231.5,50.83,47.90,0.0306,0.0,,,
+area-trial-xor-xp,2026-12-23,uncommitted tree,floorplan,62646,8540.8,52.31,49.28,,,,,
+area-trial-four-xp,2026-12-23,uncommitted tree,floorplan,61362,8052.0,49.98,47.10,,,,,
+area-trial-four-xp,2026-12-23,uncommitted tree,global_place,61752,8168.4,50.53,47.62,-0.0204,-0.4,,,
+area-trial-four-xp,2026-12-23,uncommitted tree,place,61762,8169.7,50.54,47.62,0.0319,0.0,,,
+area-trial-four-xp,2026-12-23,uncommitted tree,cts,66924,8899.2,54.03,50.88,-0.0136,-0.1,-0.0043,,
+area-trial-four-xp,2026-12-23,uncommitted tree,global_route,67921,9008.2,54.55,51.37,-0.0031,-0.0,0.0050,0,
+area-trial-four-xp-nand2,2026-12-23,uncommitted tree,floorplan,66941,7977.9,49.62,46.77,,,,,
+area-trial-four-xp-no-dummy-loads,2026-12-23,uncommitted tree,cts,66331,8827.8,53.69,50.56,-0.0154,-0.2,-0.0428,,
+area-trial-scan-by-gated-tree,2026-12-23,uncommitted tree,cts,66345,9350.6,56.19,52.90,-0.0210,-0.1,-0.0177,,
+release-1.1-build,2026-12-23,a681615,floorplan,61362,8052.0,49.98,47.10,,,,,
+release-1.1-build,2026-12-23,a681615,place,61762,8169.7,50.54,47.62,0.0319,0.0,,,
+release-1.1-build,2026-12-23,a681615,cts,65357,8739.4,53.26,50.17,-0.0085,-0.1,-0.0048,,
+release-1.1-build,2026-12-23,a681615,global_route,66389,8852.5,53.80,50.67,-0.0155,-0.0,0.0050,0,
+release-1.1-build,2026-12-23,a681615,route_draft_extracted,66389,8852.5,53.80,50.67,-0.0251,-0.5,-0.0035,,
+release-1.1-build,2026-12-23,a681615,route_timed (estimate),66433,8857.4,53.83,50.69,0.0107,0.0,0.0052,,

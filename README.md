@@ -11,9 +11,18 @@ Both levels are signed off and released. Release 1.0 is commit 6156e15: its chec
 - `fpa` (installed kit): `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (its 14 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
 - `fpa_eco` (updated kit): `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks. The ECO replaced all 1,238 banned instances and changed 0.87% of the others, counting the routed timing stage's swaps. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. Its route, a stage of its own from the ECO's global route, ended with no violation. `signoff run signoff/fpa_eco.toml --release` on the same build then ended SIGNOFF PASS with 30 checks, the record check among them (its 15 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and our ECO check, the floorplan check and the scan shift simulation passed.
 
+Release 1.1 is under way on main and is not yet built to sign-off. It recovers cell area inside the frozen outline and adds two hand-off views (record "Area recovery for release 1.1"):
+
+- Synthesis keeps the fractional-drive `XOR2`, `XNOR2`, `AOI21` and `OAI21` cells, which the platform's don't-use list bans. The floorplan starts at 49.98% of the core less the keep-out against 52.95%, with 8,052.0 um2 of cells against 8,673.2 um2 and 1,128 fewer instances.
+- Each scan chain keeps the flops behind one clock gate together, so fewer hold delay cells stand on scan links between gated trees.
+- The routed timing stage buffers register clock pins over 60 ps at SS on either edge (65 ps, rising only, in release 1.0), for 57 ps at TT against sign-off's 60 ps.
+- Each level's views hold a scan DEF of every chain, and each timing model an early clock-to-output arc beside the late one, both read back against flat timing and the netlist. They have run on a copy of a clock tree database only.
+
+A build of commit a681615 from an empty build folder has run `make finish` through the router's full passes and the timing stage: 66,389 instances and 8,852.5 um2 after global routing's repair against 68,582 and 9,582.5 um2, and setup +10.7 ps at SS after the timing stage, an estimate on the untouched nets' extraction. Its repair passes, the ECO, the views, our checks and both sign-off runs have not run yet, so every figure in the table below is still release 1.0's.
+
 The RTL was frozen at commit a4afbcb and has changed once since, for the failing bench run `test=stamp_wrap` (commit 8403545). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
-Closed:
+Closed at release 1.0:
 
 - every bench run passes, with 99.3% of lines and 98.3% of branches covered and every mutant caught (30 of 30, 20 of 20 in control logic),
 - the message and pipeline models, and the reference model against the bench,
@@ -23,7 +32,8 @@ Closed:
 
 Open:
 
-- the starting utilization: 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending`).
+- release 1.0's starting utilization, 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending` at release 1.0). Main's floorplan starts at 49.98%, and the row is gone from `signoff/pending`.
+- release 1.1: the routed layouts of both levels, the ECO's banned count and change share on the new frozen layout, the clock slew and the head-age clock gates' paths at sign-off, the views with their scan DEF and early arcs on the routed levels, our checks, and `signoff --record` and `--release` on both levels.
 
 ## Targets and results
 
@@ -38,7 +48,7 @@ Figures are `signoff`'s own where it measures them, and otherwise those of our s
 | clock slew, port skew | 60 ps at TT, 55.6 ps | 58.8 ps, 45.7 ps at SS | 58.9 ps, 48.4 ps | `signoff` clocks |
 | port budgets | 390, 500, 610 ps, 45% | met; 14 exceptions, each with its reason | met, the same 14 | `signoff` constrained, exceptions, sdc |
 | SLVT share | at most 35% | 2.02% (1,384 of 68,661) | 2.42% (1,691 of 69,958) | floorplan check |
-| starting utilization | 52% | 52.95% of the core less the keep-out (49.87% of the core); listed in `signoff/pending` | the same floorplan | floorplan check |
+| starting utilization | 52% | 52.95% of the core less the keep-out (49.87% of the core); open at release 1.0, 49.98% on main | the same floorplan | floorplan check |
 | placed instances | about 50,000 | 62,563 placed and 68,661 routed, against a corrected plan of 61,500 and 67,500 within 5% | 69,958 routed | floorplan check |
 | static IR drop, each SRAM at 3 mW | 2.5% per rail | 1.34% on VDD, 1.47% on VSS | 1.34%, 1.47% | `signoff` ir |
 | power | no bar | 91.75 mW at TT on `test=workload` | 92.00 mW | `signoff` power, an estimate since the regfiles have typical views only |
@@ -60,7 +70,7 @@ It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`
 |---|---|
 | `make synth`, `place`, `scan`, `cts`, `global-route`, `route`, `finish` | the stages of `fpa` into `build/flow/fpa/` |
 | `make kit-update`, `eco-netlist`, `eco-capacitance`, `eco`, `eco-finish` | the updated kit and the ECO level into `build/flow/fpa_eco/` |
-| `make views`, `eco-views` | each level's hand-off views with a manifest, read back at once; `check-views-selftest` and `check-eco-views-selftest` plant faults |
+| `make views`, `eco-views` | each level's hand-off views with a manifest and a scan DEF, read back at once; `check-views-selftest` and `check-eco-views-selftest` plant faults |
 | `make check-final`, `check-eco-final`, `check-eco`, `check-scan`, `check-eco-scan` | the floorplan check, the ECO check and the scan shift simulation on the routed levels, each with a self-test (the scan shift's, `check-scan-selftest`, breaks a chain of `fpa`) |
 | `make picture-routed` | the picture above |
 | `make model` | the Murphi models and the reference model's self-test (needs the Debian package `rumur`; not run in CI) |
