@@ -154,7 +154,7 @@ A reading of the released views found two more cases. Both fixes have so far run
      - Covered by
    * - A top loads test patterns into `fpa` and needs each chain's flop order. The views held no order, and the integration notes pointed to the build report `reports/scan_chains.txt`, which names only each chain's first and last flop, so the top could not place a bit in any chain.
      - serious
-     - Each level's views hold `fpa.scan.def` (`SCANCHAINS`), traced in its database from `scan_in[i]` to `scan_out[i]` and held to the scan stage's report, `fpa`'s for the ECO. The manifest lists it.
+     - Each level's views hold `fpa.scan.def` (`SCANCHAINS`), traced in its database from `scan_in[i]` to `scan_out[i]` and held flop by flop to the order that the scan stage writes, `fpa`'s for the ECO. The manifest lists it.
      - check_views "scan DEF matches the chains traced in the netlist", and its self-test fault `scan_order_swapped` (two flops of chain 0 swapped, the first one named)
    * - A top that times hold on the models sees each output of `fpa` up to 40.9 ps at SS (27.6 ps at TT, 21.1 ps at FF) later than the block drives it, because `write_timing_model` writes the latest clock-to-output only. A receiver with less hold slack than that passes at the top and fails in silicon.
      - serious

@@ -86,6 +86,6 @@ fpa_eco
 
 `signoff run signoff/fpa_eco.toml --record` and then `signoff run signoff/fpa_eco.toml --release` on the release build ended SIGNOFF PASS with 29 and 30 checks, among them `frozen` (ports, pins, pin order, outline, M8 and M9 unchanged), and our ECO check, floorplan check and scan shift simulation passed on the routed ECO level (record "Release build").
 
-What the top must do is the same as for `fpa`. Its clock must balance to the arrival in the table above, 10.8 ps later at SS than for `fpa`, so a top built on `fpa`'s views must take the new ones. The ECO moves no scan flop, so the chains keep `fpa`'s order. `make eco-views` writes `fpa_eco`'s scan DEF from the ECO's own database and stops when a chain's length, first flop or last flop differs from `fpa`'s scan report.
+What the top must do is the same as for `fpa`. Its clock must balance to the arrival in the table above, 10.8 ps later at SS than for `fpa`, so a top built on `fpa`'s views must take the new ones. The ECO moves no scan flop, so the chains keep `fpa`'s order. `make eco-views` writes `fpa_eco`'s scan DEF from the ECO's own database and stops when a chain differs from `fpa`'s scan order in any flop.
 
 Open for `fpa_eco`: the starting utilization (the floorplan of `fpa`). The clock slew at TT is met with 1.1 ps to spare (58.9 ps against 60 ps).

@@ -39,7 +39,7 @@ The early arc is written as two `timing()` groups, one with the rising and one w
 Scan chains
 -----------
 
-`fpa.scan.def` holds the nine chains in shift order, traced in the level's own database from `scan_in[i]` to `scan_out[i]` through each flop's scan input and the buffers and inverters between flops. The generator stops when a chain's length, first flop or last flop differs from the scan stage's report. For `fpa_eco` it is held to `fpa`'s report, since the ECO moves no scan flop and keeps `fpa`'s chains.
+`fpa.scan.def` holds the nine chains in shift order, traced in the level's own database from `scan_in[i]` to `scan_out[i]` through each flop's scan input and the buffers and inverters between flops. The generator stops when a chain's length, first flop or last flop differs from the scan stage's report, or any flop differs from the whole order that the stage writes beside it (`reports/scan_order.txt`). For `fpa_eco` it is held to `fpa`'s reports, since the ECO moves no scan flop and keeps `fpa`'s chains.
 
 .. list-table::
    :header-rows: 1

@@ -122,6 +122,7 @@ views-placed:
 	@mkdir -p $(PLACED_DIR)/logs $(PLACED_DIR)/reports
 	cp -p $(PLACED_ODB) $(PLACED_DIR)/$(PLACED_STAGE).odb
 	cp -p $(PLACED_SCAN_REPORT) $(PLACED_DIR)/reports/scan_chains.txt
+	cp -p $(dir $(PLACED_SCAN_REPORT))scan_order.txt $(PLACED_DIR)/reports/scan_order.txt
 	FLOW_DIR=$(PLACED_DIR) TECH_DIR=$(TECH_DIR) VIEWS_STAGE=$(PLACED_STAGE) $(VIEWS_OPENROAD) scripts/views_placed.tcl \
 	  > $(PLACED_DIR)/logs/placed.log 2>&1 || { tail -20 $(PLACED_DIR)/logs/placed.log; exit 1; }
 	$(call write_views,$(PLACED_DIR),$(PLACED_STAGE),$(TECH_DIR),$(FLOW_HOME),fpa,signoff/fpa.toml,$(PLACED_CLOCKS),,$(PLACED_DIR)/reports/scan_chains.txt)

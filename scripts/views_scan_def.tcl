@@ -2,21 +2,41 @@ set block [ord::get_db_block]
 set scan_report $::env(SCAN_REPORT)
 set scan_def $views_dir/$design_name.scan.def
 
-# STAGE REPORT
-# The chains are compared with the scan stage's report, which is fpa's for both levels, since
-# the ECO moves no scan flop and must keep fpa's chains.
-set reported [dict create]
-set handle [open $scan_report]
-foreach line [split [read $handle] "\n"] {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  set fields [regexp -all -inline {\S+} $line]
-  if {[llength $fields] != 7} {
-    error "Scan view: cannot read the line of $scan_report: $line"
+# STAGE REPORTS
+# The chains are compared with the scan stage's report and with the whole order that it writes
+# beside it. Both are fpa's for both levels, since the ECO moves no scan flop and must keep
+# fpa's chains.
+proc report_rows {path width} {
+  set rows {}
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != $width} {
+      error "Scan view: cannot read the line of $path: $line"
+    }
+    lappend rows $fields
   }
-  lassign $fields index clock length first last
+  close $handle
+  return $rows
+}
+
+set reported [dict create]
+foreach row [report_rows $scan_report 7] {
+  lassign $row index clock length first last
   dict set reported $index [list $clock $length $first $last]
 }
-close $handle
+
+set scan_order [file join [file dirname $scan_report] scan_order.txt]
+set ordered [dict create]
+foreach row [report_rows $scan_order 3] {
+  lassign $row index position flop
+  set listed [expr {[dict exists $ordered $index] ? [llength [dict get $ordered $index]] : 0}]
+  if {$listed != $position} {
+    error "Scan view: $scan_order lists position $position of chain $index out of turn"
+  }
+  dict lappend ordered $index $flop
+}
 
 # TRACING
 # The scan path from a net runs through buffers and inverters only. Every scan input and
@@ -94,6 +114,18 @@ while {[set in_port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   set traced [list [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
   if {$traced ne [list $length $first $last]} {
     error "Scan view: chain $index has length, first and last flop $traced, the scan stage reported [list $length $first $last]"
+  }
+  if {![dict exists $ordered $index]} {
+    error "Scan view: chain $index is not in $scan_order"
+  }
+  set names [lmap flop $flops {$flop getName}]
+  if {[llength $names] != [llength [dict get $ordered $index]]} {
+    error "Scan view: chain $index holds [llength $names] flops, $scan_order lists [llength [dict get $ordered $index]]"
+  }
+  foreach name $names stage_name [dict get $ordered $index] {
+    if {$name ne $stage_name} {
+      error "Scan view: chain $index holds $name where the scan stage put $stage_name"
+    }
   }
   lappend chains [list $index $clock $flops]
   incr index
