@@ -219,3 +219,12 @@ The four-family synthesis, the scan order by gated tree and the routed timing st
      - 66 cells changed and 3 clock buffers for slew, setup +10.7 ps, hold +16.1 and +5.2 ps (estimate)
 
 Hold is given at SS and FF, setup at SS. Pin access found an access point for every pin, with the fractional-drive cells and the one-site padding. The scan stage's setup of -28.6 ps comes from the longer links between gated trees, which load some functional flop outputs: at global routing the only path under +7.3 ps was `u_persist.slot_state[10][3]_reg` to `net_tx_data[68]_reg` at -15.5 ps, and after the full passes the worst started at `u_persist.head_line[27]_reg`, where an `XNOR2xp5` drove 4.6 fF with a 161 ps slew. The timing stage sized it up with the rest.
+
+The kit update and the ECO's netlist stage ran on the same build folder. The synthesized netlist holds 1,558 instances of banned cells (903 `AOI22x1`, 460 `OAI22x1`, 173 `AOI221x1`, 22 `AOI211x1`), against 1,237 in release 1.0's, so the ECO will replace 321 more. The ECO's 3% bound counts changes beyond those replacements.
+
+The repair stage then ran the router's second full pass, which left 19,562 violations against 16,396 in release 1.0, and its first repair pass, which left 4,947 against 3,927. Two thirds of the full pass's violations were rechecks and end-of-line keep-outs, most of them on M2 to M4. The build was stopped during the next repair pass, so a resumed build runs the repair stage again from the timing stage's database.
+
+What is left
+------------
+
+Not yet run on this build: the rest of the router's repair passes, the routed timing stage and fill, the views with their scan DEF and early arcs, our checks, the ECO with its banned count and change share on the new frozen layout, and both sign-off runs. Three figures need watching there. Setup after global routing was -15.5 ps against +7.4 ps in release 1.0, and the timing stage's +10.7 ps is an estimate on the untouched nets. The router leaves a fifth to a quarter more violations after each pass than on release 1.0. The scan order doubled the scan wire, and those longer links load some functional flop outputs.

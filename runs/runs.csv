@@ -95,3 +95,6 @@ release-1.1-build,2026-12-23,a681615,cts,65357,8739.4,53.26,50.17,-0.0085,-0.1,-
 release-1.1-build,2026-12-23,a681615,global_route,66389,8852.5,53.80,50.67,-0.0155,-0.0,0.0050,0,
 release-1.1-build,2026-12-23,a681615,route_draft_extracted,66389,8852.5,53.80,50.67,-0.0251,-0.5,-0.0035,,
 release-1.1-build,2026-12-23,a681615,route_timed (estimate),66433,8857.4,53.83,50.69,0.0107,0.0,0.0052,,
+release-1.1-build,2026-12-23,a681615,route full passes,66389,8852.5,53.80,50.67,,,,,22524
+release-1.1-build,2026-12-23,a681615,route repair (second full pass),66433,8857.4,53.83,50.69,,,,,19562
+release-1.1-build,2026-12-23,a681615,route repair (first repair pass; stage stopped in the second),66433,8857.4,53.83,50.69,,,,,4947

@@ -18,7 +18,7 @@ Release 1.1 is under way on main and is not yet built to sign-off. It recovers c
 - The routed timing stage buffers register clock pins over 60 ps at SS on either edge (65 ps, rising only, in release 1.0), for 57 ps at TT against sign-off's 60 ps.
 - Each level's views hold a scan DEF of every chain, and each timing model an early clock-to-output arc beside the late one, both read back against flat timing and the netlist. They have run on a copy of a clock tree database only.
 
-A build of commit a681615 from an empty build folder has run `make finish` through the router's full passes and the timing stage: 66,389 instances and 8,852.5 um2 after global routing's repair against 68,582 and 9,582.5 um2, and setup +10.7 ps at SS after the timing stage, an estimate on the untouched nets' extraction. Its repair passes, the ECO, the views, our checks and both sign-off runs have not run yet, so every figure in the table below is still release 1.0's.
+A build of commit a681615 from an empty build folder has run `make finish` through the router's full passes, the timing stage and the first of the router's repair passes: 66,389 instances and 8,852.5 um2 after global routing's repair against 68,582 and 9,582.5 um2, setup +10.7 ps at SS after the timing stage (an estimate on the untouched nets' extraction), and 4,947 violations after the first repair pass against 3,927. The rest of its route, the ECO, the views, our checks and both sign-off runs have not run yet, so every figure in the table below is still release 1.0's.
 
 The RTL was frozen at commit a4afbcb and has changed once since, for the failing bench run `test=stamp_wrap` (commit 8403545). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
