@@ -222,9 +222,9 @@ Hold is given at SS and FF, setup at SS. Pin access found an access point for ev
 
 The kit update and the ECO's netlist stage ran on the same build folder. The synthesized netlist holds 1,558 instances of banned cells (903 `AOI22x1`, 460 `OAI22x1`, 173 `AOI221x1`, 22 `AOI211x1`), against 1,237 in release 1.0's, so the ECO will replace 321 more. The ECO's 3% bound counts changes beyond those replacements.
 
-The repair stage then ran the router's second full pass, which left 19,562 violations against 16,396 in release 1.0, and its first repair pass, which left 4,947 against 3,927. Two thirds of the full pass's violations were rechecks and end-of-line keep-outs, most of them on M2 to M4. The build was stopped during the next repair pass, so a resumed build runs the repair stage again from the timing stage's database.
+The repair stage then ran the router's second full pass, which left 19,562 violations against 16,396 in release 1.0, and its repair passes, which left 4,947, 157, 2 and 0 against 3,927, 115, 1 and 0. The stage took 7,330 s. Two thirds of the full pass's violations were rechecks and end-of-line keep-outs, most of them on M2 to M4. The fractional-drive cells left no violation that the repair passes could not clear.
 
 What is left
 ------------
 
-Not yet run on this build: the rest of the router's repair passes, the routed timing stage and fill, the views with their scan DEF and early arcs, our checks, the ECO with its banned count and change share on the new frozen layout, and both sign-off runs. Three figures need watching there. Setup after global routing was -15.5 ps against +7.4 ps in release 1.0, and the timing stage's +10.7 ps is an estimate on the untouched nets. The router leaves a fifth to a quarter more violations after each pass than on release 1.0. The scan order doubled the scan wire, and those longer links load some functional flop outputs.
+On the routed database the flow's own extraction read setup +6.2 ps at SS and hold +17.7 ps at SS and +4.9 ps at FF, against +3.0, +14.5 and +3.2 ps in release 1.0. The routed timing stage then swapped 6 cells to their twins and read +11.1, +17.7 and +5.2 ps, against +11.8, +14.5 and +5.0 ps at release 1.0's sign-off. The build was stopped in fill, so a resumed build starts from that stage. Not yet run on this build: fill, the views with their scan DEF and early arcs, our checks, the ECO with its banned count and change share on the new frozen layout, and both sign-off runs. Three figures need watching there. Setup at sign-off must stay at +10 ps or more, and the flow's own reading is +11.1 ps. The router left a fifth to a quarter more violations after each pass than on release 1.0, and still ended clean. The scan order doubled the scan wire, and those longer links load some functional flop outputs.

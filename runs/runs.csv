@@ -97,4 +97,7 @@ release-1.1-build,2026-12-23,a681615,route_draft_extracted,66389,8852.5,53.80,50
 release-1.1-build,2026-12-23,a681615,route_timed (estimate),66433,8857.4,53.83,50.69,0.0107,0.0,0.0052,,
 release-1.1-build,2026-12-23,a681615,route full passes,66389,8852.5,53.80,50.67,,,,,22524
 release-1.1-build,2026-12-23,a681615,route repair (second full pass),66433,8857.4,53.83,50.69,,,,,19562
-release-1.1-build,2026-12-23,a681615,route repair (first repair pass; stage stopped in the second),66433,8857.4,53.83,50.69,,,,,4947
+release-1.1-build,2026-12-23,a681615,route repair (first repair pass),66433,8857.4,53.83,50.69,,,,,4947
+release-1.1-build,2026-12-23,a681615,route repair (second repair pass),66433,8857.4,53.83,50.69,,,,,157
+release-1.1-build,2026-12-23,a681615,route repair (fourth repair pass),66433,8857.4,53.83,50.69,,,,,0
+release-1.1-build,2026-12-23,a681615,route_eco (flow extraction),66433,8857.4,53.83,50.69,0.0111,0.0,0.0052,,0

@@ -16,9 +16,9 @@ Release 1.1 is under way on main and is not yet built to sign-off. It recovers c
 - Synthesis keeps the fractional-drive `XOR2`, `XNOR2`, `AOI21` and `OAI21` cells, which the platform's don't-use list bans. The floorplan starts at 49.98% of the core less the keep-out against 52.95%, with 8,052.0 um2 of cells against 8,673.2 um2 and 1,128 fewer instances.
 - Each scan chain keeps the flops behind one clock gate together, so fewer hold delay cells stand on scan links between gated trees.
 - The routed timing stage buffers register clock pins over 60 ps at SS on either edge (65 ps, rising only, in release 1.0), for 57 ps at TT against sign-off's 60 ps.
-- Each level's views hold a scan DEF of every chain, and each timing model an early clock-to-output arc beside the late one, both read back against flat timing and the netlist. They have run on a copy of a clock tree database only.
+- Each level's views hold a scan DEF of every chain, and each timing model an early clock-to-output arc beside the late one. The DEF is read back against the netlist and the early arc against flat timing. Both have run on a copy of a clock tree database only.
 
-A build of commit a681615 from an empty build folder has run `make finish` through the router's full passes, the timing stage and the first of the router's repair passes: 66,389 instances and 8,852.5 um2 after global routing's repair against 68,582 and 9,582.5 um2, setup +10.7 ps at SS after the timing stage (an estimate on the untouched nets' extraction), and 4,947 violations after the first repair pass against 3,927. The rest of its route, the ECO, the views, our checks and both sign-off runs have not run yet, so every figure in the table below is still release 1.0's.
+A build of commit a681615 from an empty build folder has run `make finish` through detailed routing, which ended with no violation: 66,389 instances and 8,852.5 um2 after global routing's repair against 68,582 and 9,582.5 um2, setup +10.7 ps at SS after the timing stage (an estimate on the untouched nets' extraction), 4,947, 157, 2 and 0 violations after the repair passes against 3,927, 115, 1 and 0, and after the routed timing stage setup +11.1 ps at SS and hold +17.7 and +5.2 ps at SS and FF by the flow's own extraction. The routed block holds 66,433 instances and 8,857.4 um2 of cells before fill, against 68,661 and 9,590.4 um2 routed in release 1.0. Fill, the ECO, the views, our checks and both sign-off runs have not run yet, so every figure in the table below is still release 1.0's.
 
 The RTL was frozen at commit a4afbcb and has changed once since, for the failing bench run `test=stamp_wrap` (commit 8403545). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
