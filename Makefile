@@ -216,7 +216,9 @@ signoff-eco-checks:
 # RELEASE
 # The release bars of signoff on both levels. signoff compares a release run's figures with
 # runs/signoff.csv and will not record in the same run, so these follow a recorded run of each
-# level (make signoff RECORD=--record) and its committed record.
+# level (make signoff RECORD=--record) and its committed record. Each release run writes its
+# reports to a folder of its own, so that the recorded run's reports stay beside it, and a level's
+# release run can start once its own record is committed.
 .PHONY: signoff-release signoff-release-fpa signoff-release-eco
 
 signoff-release:
@@ -226,10 +228,10 @@ signoff-release:
 	@! grep "_release " $(SIGNOFF_SUMMARY) | grep -v " 0 .* SIGNOFF PASS$$"
 
 signoff-release-fpa:
-	$(call signoff_step,$(SIGNOFF) run signoff/fpa.toml -j $(SIGNOFF_JOBS) --release,fpa_release)
+	$(call signoff_step,$(SIGNOFF) run signoff/fpa.toml -j $(SIGNOFF_JOBS) --release --out build/signoff_release/fpa,fpa_release)
 
 signoff-release-eco:
-	$(call signoff_step,$(SIGNOFF) run signoff/fpa_eco.toml -j $(SIGNOFF_JOBS) --release,fpa_eco_release)
+	$(call signoff_step,$(SIGNOFF) run signoff/fpa_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff_release/fpa_eco,fpa_eco_release)
 
 # Floorplan, scan, SLVT share and size of the routed layouts
 check-final: $(FLOW_DIR)/final.gds
