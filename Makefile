@@ -170,8 +170,9 @@ eco-early: $(ECO_DIR)/1_synth.v
 # Every level from the checkout to GDS, the ECO included, then signoff on both levels and our
 # own checks. Once the frozen layout exists, its views, checks and sign-off run beside the ECO's
 # layout and then the ECO's checks, so that a build that resumes with both layouts done runs the
-# two levels' sign-off side by side. Every step runs even after another failed, and the summary
-# lists each step's exit status and time, with signoff's verdict.
+# two levels' sign-off side by side. Each level's sign-off run reads only its layout and netlist,
+# so it starts with its views and our checks, beside them. Every step runs even after another
+# failed, and the summary lists each step's exit status and time, with signoff's verdict.
 SIGNOFF_STEPS := build/signoff_steps
 SIGNOFF_SUMMARY := $(SIGNOFF_STEPS)/summary.txt
 RECORD ?=
@@ -182,7 +183,8 @@ define signoff_step
 	echo "$(2) $$status $$(( $$(date +%s) - start )) s $$verdict" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
-.PHONY: signoff signoff-fpa signoff-eco signoff-eco-layout signoff-eco-checks check-final check-eco-final
+.PHONY: signoff signoff-fpa signoff-fpa-checks signoff-fpa-run signoff-eco signoff-eco-layout \
+  signoff-eco-checks signoff-eco-own-checks signoff-eco-run check-final check-eco-final
 
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS); rm -f $(SIGNOFF_SUMMARY)
@@ -192,10 +194,15 @@ signoff:
 	@awk '$$2 != 0 {failed = 1} END {exit failed}' $(SIGNOFF_SUMMARY)
 
 signoff-fpa:
+	$(MAKE) -j2 signoff-fpa-checks signoff-fpa-run
+
+signoff-fpa-checks:
 	$(call signoff_step,$(MAKE) views,fpa_views)
 	$(call signoff_step,$(MAKE) check-scan check-scan-selftest,fpa_scan_shift)
 	$(call signoff_step,$(MAKE) check-final,fpa_layout_checks)
 	$(call signoff_step,$(MAKE) check-reset-x,fpa_reset_x)
+
+signoff-fpa-run:
 	$(call signoff_step,$(SIGNOFF) run signoff/fpa.toml -j $(SIGNOFF_JOBS) $(RECORD),fpa_signoff)
 
 signoff-eco:
@@ -207,10 +214,15 @@ signoff-eco-layout:
 	$(call signoff_step,$(MAKE) eco-netlist eco-capacitance eco-finish,fpa_eco_layout)
 
 signoff-eco-checks:
+	$(MAKE) -j2 signoff-eco-own-checks signoff-eco-run
+
+signoff-eco-own-checks:
 	$(call signoff_step,$(MAKE) eco-views,fpa_eco_views)
 	$(call signoff_step,$(MAKE) check-eco check-eco-selftest,fpa_eco_check)
 	$(call signoff_step,$(MAKE) check-eco-scan,fpa_eco_scan_shift)
 	$(call signoff_step,$(MAKE) check-eco-final,fpa_eco_layout_checks)
+
+signoff-eco-run:
 	$(call signoff_step,$(SIGNOFF) run signoff/fpa_eco.toml -j $(SIGNOFF_JOBS) $(RECORD),fpa_eco_signoff)
 
 # RELEASE
