@@ -174,14 +174,29 @@ A reading of release 1.0's records and of its rebuild found three more, on the m
    * - The clock slew at TT was 58.8 ps (`fpa`) and 58.9 ps (`fpa_eco`) against 60 ps, so a tree that moves by a few buffers fails it. The routed timing stage buffered only register clock pins over 65 ps at SS, and only on the rising edge.
      - minor
      - The stage buffers every group of register clock pins over 60 ps at SS on either edge, for a target of 57 ps at TT. At the clock tree stage of release 1.0 a pin's TT slew was 0.79 to 0.87 of its SS slew.
-     - `signoff` clocks on both levels of the release 1.1 build (not yet run). The build's timing stage buffered three groups (7 pins).
+     - `signoff` clocks on both levels of the release 1.1 build, which passed: 46.0 ps at TT on `fpa` (the ECO level's figure was not written, its run being stopped). The build's timing stage buffered three groups (7 pins).
    * - The worst setup path at SS of both levels ended at the enable of a head-age clock gate (`u_age.b_core[0]_reg` to `u_age.g_head[55].u_gate.u_icg/ENA` in `fpa_eco`), whose clock came 127 ps before the launching flop's.
      - minor
      - None in the tree. The tree builder hangs each gate ahead by the delay of the gate and the two buffer levels under it, so that its 21 flops are clocked with every other register. A later gate clock would make those flops late by the same amount, and the head stamps behind them end the next worst paths. The smaller netlist leaves the gates' enables out of the 20 worst paths after placement and after the clock tree's repair.
-     - record "Area recovery for release 1.1" (paths at the clock tree stage), and `signoff` slack on the release 1.1 build (not yet run)
+     - record "Area recovery for release 1.1" (paths at the clock tree stage), and `signoff` slack on the release 1.1 build: the worst path at SS still ends at a head gate's enable (head 20, +11.1 ps), whose clock now comes 76 ps before the launching flop's (record "Release 1.1 build")
    * - 3,160 hold delay cells (323 um2) stood after the clock tree, 1,766 of them on scan links from one gated tree to another, because the chains were ordered by placement alone.
      - minor
      - Each chain keeps the flops behind one clock gate together. The clock tree stage found 1,245 hold endpoints against 2,886.
-     - the clock tree stage of the release 1.1 build, the scan shift simulation and the scan DEF's read-back (not yet run on it)
+     - the clock tree stage of the release 1.1 build, and on both its routed levels the scan shift simulation through all nine chains and the scan DEF's read-back, which passed (record "Release 1.1 build")
+
+The recorded sign-off runs of the release 1.1 build found one more, which holds release 1.1 back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - `signoff` electrical failed on both routed levels of the release 1.1 build: pins over Liberty's 320 ps slew limit. On `fpa`, 13 pins at FF (334 ps at worst), all loads of one net, `net9001`, which a `BUFx24` from placement's repair drives to 53 loads over about 28 by 29 um: the driver's own slew is 14 ps and the rest is the wire's. On `fpa_eco`, 24 pins at SS (340 ps at worst), 7 at TT and 8 at FF, the loads of three buffers (`place10836`, `place10873`, `place10875`) that stood at up to 315 ps at SS in `fpa`, so the updated kit's capacitance took them over. On the extraction of the router's full passes, the flow's repair there (`repair_design -slew_margin 10`) found 41 slew violations and repaired 40 nets, and left `net9001` as it was, though its loads read 305 ps at SS and 327 ps at FF; nothing after it looked at slew again.
+     - serious
+     - Open. The flow must judge slew at every load pin at both corners, with a margin, after the router's full passes and again on the routed layout, split a net whose far loads are over it by a buffer at their centre, and route the split nets again in a scripted stage on the routed database; the ECO level needs the same after its route. Until then neither level is signed off at release 1.1.
+     - `signoff` electrical on both levels of the release 1.1 build (failed, record "Release 1.1 build"). No own check stands in.
 
 Raised without a failing case, and settled in the interface specification: writebacks in flight at an activation (writebacks always proceed), the drain's wait (8 cycles after allocation against the directory's 4-cycle table contract), stamp wrap (ages are compared modulo 2^16), completion kinds 2 and 3 (counted and dropped), clearing the enable in mid-traffic (held tokens and slots finish normally), late acknowledgments after a reset (the network's ordering contract), a synchronizer's first stage feeding a scan successor (no chain ends there), and the ECO's margins (judged after the first layout).

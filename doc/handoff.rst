@@ -8,7 +8,7 @@ fpa
 
 `make views` writes the views into `build/flow/fpa/views/`: `fpa.gds` (the regfiles are empty cells, since the kit ships no layout for them), `fpa.lef`, `fpa_SS.lib`, `fpa_TT.lib` and `fpa_FF.lib` (one corner a session), the routed netlist `fpa.v` without fill and taps, `fpa.spef` (the one extraction that sign-off times every corner on), `fpa.func.sdc`, `fpa.shift.sdc` and `fpa.model.sdc`, and `manifest.txt` with the commit, the run and every file's size and sha256. In the release build all 18 read-back checks passed. The models agree exactly with flat timing for setup and hold at the inputs. Their latest clock-to-output reads up to 12.4 ps later than flat timing at SS (7.8 ps at TT, 5.7 ps at FF), because the model writer counts the port buffer's delay into its own wire twice ("Integration notes", section "Checks of the views").
 
-Since release 1.0, `make views` also writes `fpa.scan.def` with every scan chain in shift order, and each timing model carries an early clock-to-output arc beside the late one, so a top can time hold on the models ("Integration notes", sections "Views" and "Scan chains"). Both have so far been written and checked only on a copy of the scan stage's database, not on a routed layout, so the release views have neither.
+Since release 1.0, `make views` also writes `fpa.scan.def` with every scan chain in shift order, and each timing model carries an early clock-to-output arc beside the late one, so a top can time hold on the models ("Integration notes", sections "Views" and "Scan chains"). The release views of release 1.0 have neither. On both routed levels of the release 1.1 build (record "Release 1.1 build") the views with both were written and all 19 read-back checks passed on each level: every chain of the scan DEF matched the chains traced in the netlist flop by flop, and the early arcs lay 0.1 to 0.6 ps ahead of flat timing at every corner, never behind it. That build is not signed off (`signoff` electrical fails on both levels), so its views are not handed off.
 
 .. list-table::
    :header-rows: 1

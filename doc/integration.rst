@@ -150,7 +150,31 @@ Setup and hold at the inputs come out exact. The models' latest clock-to-output 
 
 So the buffer's delay from no load to its wire's load is counted once more than it occurs. That is about 12 ps at SS. Every timed output is driven by a BUFx2 port buffer beside its pin, so every output shows about the same gap. A top that reads the models sees each output that much late. That costs its setup and does not hide a hold miss.
 
-The release models had the late arc alone, so a top saw each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That was hold margin a top would count but did not have, and it is what the early arc removes. The early arc has not yet been written on a routed layout. On a copy of the clock tree stage's database (`4_cts`), with the placement estimate and propagated clocks, the checks gave the figures below. The column "before" times the same models with their early arcs taken out.
+The release models had the late arc alone, so a top saw each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That was hold margin a top would count but did not have, and it is what the early arc removes. On the routed views of the release 1.1 build (record "Release 1.1 build"), which is not signed off, all 19 checks passed on each level, and the largest differences were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - late, `fpa` and `fpa_eco`
+     - early, `fpa` and `fpa_eco`
+     - early arc ahead of the late one, `fpa`
+   * - SS
+     - +11.5 and +11.5 ps
+     - -0.59 and -0.60 ps
+     - 21.6 to 57.4 ps
+   * - TT
+     - +7.5 and +7.5 ps
+     - -0.47 and -0.50 ps
+     - 13.7 to 33.8 ps
+   * - FF
+     - +5.3 and +5.3 ps
+     - -0.28 and -0.32 ps
+     - 9.7 to 22.8 ps
+
+Setup and hold at the inputs agreed within 0.01 ps at every corner. Writing the three models of `fpa` took 28 minutes on the routed SPEF (the whole of `make views`, with its checks, 35 minutes against 5 in release 1.0), because the SPEF is read again before each load of the index is timed.
+
+On a copy of the clock tree stage's database (`4_cts`), with the placement estimate and propagated clocks, the checks gave the figures below. The column "before" times the same models with their early arcs taken out.
 
 .. list-table::
    :header-rows: 1

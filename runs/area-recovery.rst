@@ -228,3 +228,5 @@ What is left
 ------------
 
 On the routed database the flow's own extraction read setup +6.2 ps at SS and hold +17.7 ps at SS and +4.9 ps at FF, against +3.0, +14.5 and +3.2 ps in release 1.0. The routed timing stage then swapped 6 cells to their twins and read +11.1, +17.7 and +5.2 ps, against +11.8, +14.5 and +5.0 ps at release 1.0's sign-off. The build was stopped in fill, so a resumed build starts from that stage. Not yet run on this build: fill, the views with their scan DEF and early arcs, our checks, the ECO with its banned count and change share on the new frozen layout, and both sign-off runs. Three figures need watching there. Setup at sign-off must stay at +10 ps or more, and the flow's own reading is +11.1 ps. The router left a fifth to a quarter more violations after each pass than on release 1.0, and still ended clean. The scan order doubled the scan wire, and those longer links load some functional flop outputs.
+
+The build then resumed from fill in the same folder, and ran the ECO, the views, our checks and both recorded sign-off runs. It is recorded in "Release 1.1 build": every check of ours passed on both levels, setup at sign-off came to +11.1 ps on `fpa`, and `signoff` electrical failed on both levels on a few loads over the slew limit.

@@ -101,3 +101,9 @@ release-1.1-build,2026-12-23,a681615,route repair (first repair pass),66433,8857
 release-1.1-build,2026-12-23,a681615,route repair (second repair pass),66433,8857.4,53.83,50.69,,,,,157
 release-1.1-build,2026-12-23,a681615,route repair (fourth repair pass),66433,8857.4,53.83,50.69,,,,,0
 release-1.1-build,2026-12-23,a681615,route_eco (flow extraction),66433,8857.4,53.83,50.69,0.0111,0.0,0.0052,,0
+release-1.1-build,2026-12-24,04451e9,final (signoff --record: FAIL on electrical),66433,8857.4,53.83,50.69,0.0111,0.0,0.0054,,0
+release-1.1-build,2026-12-24,04451e9,fpa_eco eco_global_route (estimate),67998,8907.9,54.07,50.92,0.0184,0.0,0.0051,,
+release-1.1-build,2026-12-24,04451e9,fpa_eco route full pass,67998,8907.9,54.07,50.92,,,,,16809
+release-1.1-build,2026-12-24,04451e9,fpa_eco route repair (fifth repair pass),67998,8907.9,54.07,50.92,,,,,0
+release-1.1-build,2026-12-24,04451e9,fpa_eco route_eco (flow extraction),67998,8907.9,54.07,50.92,0.0105,0.0,0.0053,,0
+release-1.1-build,2026-12-24,b7f3090,fpa_eco final (signoff --record: stopped; electrical failed),67998,8907.9,54.07,50.92,0.0105,0.0,0.0055,,0

@@ -11,14 +11,14 @@ Both levels are signed off and released. Release 1.0 is commit 6156e15: its chec
 - `fpa` (installed kit): `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (its 14 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
 - `fpa_eco` (updated kit): `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks. The ECO replaced all 1,238 banned instances and changed 0.87% of the others, counting the routed timing stage's swaps. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. Its route, a stage of its own from the ECO's global route, ended with no violation. `signoff run signoff/fpa_eco.toml --release` on the same build then ended SIGNOFF PASS with 30 checks, the record check among them (its 15 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and our ECO check, the floorplan check and the scan shift simulation passed.
 
-Release 1.1 is under way on main and is not yet built to sign-off. It recovers cell area inside the frozen outline and adds two hand-off views (record "Area recovery for release 1.1"):
+Release 1.1 is under way on main and is not signed off. It recovers cell area inside the frozen outline and adds two hand-off views (records "Area recovery for release 1.1" and "Release 1.1 build"):
 
 - Synthesis keeps the fractional-drive `XOR2`, `XNOR2`, `AOI21` and `OAI21` cells, which the platform's don't-use list bans. The floorplan starts at 49.98% of the core less the keep-out against 52.95%, with 8,052.0 um2 of cells against 8,673.2 um2 and 1,128 fewer instances.
 - Each scan chain keeps the flops behind one clock gate together, so fewer hold delay cells stand on scan links between gated trees.
 - The routed timing stage buffers register clock pins over 60 ps at SS on either edge (65 ps, rising only, in release 1.0), for 57 ps at TT against sign-off's 60 ps.
-- Each level's views hold a scan DEF of every chain, and each timing model an early clock-to-output arc beside the late one. The DEF is read back against the netlist and the early arc against flat timing. Both have run on a copy of a clock tree database only.
+- Each level's views hold a scan DEF of every chain, and each timing model an early clock-to-output arc beside the late one. The DEF is read back against the netlist and the early arc against flat timing.
 
-A build of commit a681615 from an empty build folder has run `make finish` through detailed routing, which ended with no violation: 66,389 instances and 8,852.5 um2 after global routing's repair against 68,582 and 9,582.5 um2, setup +10.7 ps at SS after the timing stage (an estimate on the untouched nets' extraction), 4,947, 157, 2 and 0 violations after the repair passes against 3,927, 115, 1 and 0, and after the routed timing stage setup +11.1 ps at SS and hold +17.7 and +5.2 ps at SS and FF by the flow's own extraction. The routed block holds 66,433 instances and 8,857.4 um2 of cells before fill, against 68,661 and 9,590.4 um2 routed in release 1.0. Fill, the ECO, the views, our checks and both sign-off runs have not run yet, so every figure in the table below is still release 1.0's.
+The release 1.1 build, from an empty build folder at commit a681615 and resumed at 04451e9 (record "Release 1.1 build"), routed both levels with no violation and passed every check of ours on both: the views with their scan DEF and early arcs (19 of 19 read-back checks on each level), the scan shift simulation, the floorplan check (starting utilization 49.98%), the reset check, and the ECO check (1,559 banned instances replaced and none left, 1.03% of the others changed, the capacitance update alone -26.3 ps of setup at SS). `fpa` routed at 66,433 instances and 8,857.4 um2 of cells against 68,661 and 9,590.4 um2, and `fpa_eco` at 67,998 and 8,907.9 um2 against 69,958 and 9,638.8 um2. `signoff run signoff/fpa.toml --record` on it ended SIGNOFF FAIL, with 27 checks passed and `electrical` failed: 13 loads of one net over the 320 ps slew limit at FF, by up to 14 ps, a slew of the wire that the flow's repair does not split. Its other figures: setup +11.1 ps at SS, hold +17.7, +11.6 and +5.3 ps at SS, TT and FF, clock slew 46.0 ps at TT, port skew 52.6 ps at SS against 55.6 ps, IR drop 1.34% and 1.47%, and 90.99 mW at TT on `test=workload` against 91.75 mW. The ECO level's recorded run failed `electrical` too, on 24 pins at SS, and was stopped in its gate simulation. So release 1.1 is not made, and every figure in the table below is still release 1.0's.
 
 The RTL was frozen at commit a4afbcb and has changed once since, for the failing bench run `test=stamp_wrap` (commit 8403545). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
@@ -33,7 +33,7 @@ Closed at release 1.0:
 Open:
 
 - release 1.0's starting utilization, 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending` at release 1.0). Main's floorplan starts at 49.98%, and the row is gone from `signoff/pending`.
-- release 1.1: the routed layouts of both levels, the ECO's banned count and change share on the new frozen layout, the clock slew and the head-age clock gates' paths at sign-off, the views with their scan DEF and early arcs on the routed levels, our checks, and `signoff --record` and `--release` on both levels.
+- release 1.1: `signoff` electrical on both levels of its build, where a few loads of long nets are over the slew limit (record "Release 1.1 build", section "What is left"). The flow needs a stage that judges slew at every load at both corners and splits such nets on the routed layout. Then both levels are rebuilt from that stage, and `signoff --record` and `--release` run on both.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ The test command, which CI runs on a clean checkout after installing its package
 
 It runs `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants`, builds `fpa` through detailed placement, runs `signoff --early` on the placed database and on the ECO level's netlist, runs the floorplan check and its self-test with planted faults, and simulates the synthesized netlist from reset in Icarus.
 
-`make signoff` rebuilds both levels from the checkout to GDS, the ECO included, writes and reads back the hand-off views, and runs `signoff` on both configurations with our own checks (scan shift through every chain, the floorplan check on both routed levels, the ECO check, the reset check). `build/signoff_steps/summary.txt` lists each step with its exit status, time and verdict. A stage reruns only when the content of one of its inputs changes, so a stopped build resumes from the last stage whose inputs are unchanged. Thread counts are fixed: eight for the flow, fourteen for detailed routing, four for the views. From an empty build folder it takes about 5 h 50 min on this machine (15 cores, 48 GB), of which each level's sign-off run takes two hours, mostly the gate simulation of `test=stamp_wrap` (record "Release build"). `make signoff RECORD=--record` also writes the figures of both sign-off runs to `runs/signoff.csv`. `make signoff-release` then runs `signoff --release` on both levels, which compares each run's figures with that committed record; `signoff` will not record and apply the release bars in one run.
+`make signoff` rebuilds both levels from the checkout to GDS, the ECO included, writes and reads back the hand-off views, and runs `signoff` on both configurations with our own checks (scan shift through every chain, the floorplan check on both routed levels, the ECO check, the reset check). Each level's sign-off run starts beside its views and checks. `build/signoff_steps/summary.txt` lists each step with its exit status, time and verdict. A stage reruns only when the content of one of its inputs changes, so a stopped build resumes from the last stage whose inputs are unchanged. Thread counts are fixed: eight for the flow, fourteen for detailed routing, four for the views. From an empty build folder it takes about 5 h 50 min on this machine (15 cores, 48 GB), of which each level's sign-off run takes two hours, mostly the gate simulation of `test=stamp_wrap` (record "Release build"). `make signoff RECORD=--record` also writes the figures of both sign-off runs to `runs/signoff.csv`. `make signoff-release` then runs `signoff --release` on both levels, into `build/signoff_release/`, which compares each run's figures with that committed record; `signoff` will not record and apply the release bars in one run. The release 1.1 build took 4 h 26 min for `fpa` to GDS and 3 h 15 min more for the ECO level, and each recorded sign-off run up to 3 h 40 min beside the other work, on a machine that ran the gate simulation 1.4 times slower than for release 1.0 (record "Release 1.1 build").
 
 | Target | Result |
 |---|---|
