@@ -90,6 +90,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence "vt_swap,sizeup,s
   -max_passes $eco_setup_passes -max_repairs_per_pass $eco_setup_repairs
 repair_hold $eco_hold_buffer_limit
 mend_hold
+# The updated kit's capacitance slows far loads too (release 1.1 build: 24 pins over the slew
+# limit at SS after the ECO's route, on three nets that stood at up to 315 ps in fpa).
+split_slow_loads
 legalize_changed_cells $frozen
 check_placement
 global_connect

@@ -71,7 +71,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route_repair.inputs
 # The last hold misses, mended on the routed database's extraction by cells' slower twins of the
 # same footprint, and setup misses by faster ones, so that no wire changes (flow/route_eco.tcl).
 $(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl $(ROUTE_COMMON))
+	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl flow/routed_edit.tcl $(ROUTE_COMMON))
 
 $(FLOW_DIR)/5_route_eco.odb: $(FLOW_DIR)/route_eco.inputs
 	$(call route_stage,flow/extract.tcl,route_extract,EXTRACT_STAGE=5_route)

@@ -4,6 +4,7 @@ if {[info exists ::env(THREADS)]} {set thread_count $::env(THREADS)}
 source flow/common.tcl
 source flow/after_place.tcl
 source flow/fpa/clock.tcl
+source flow/routed_edit.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
 file mkdir $flow_dir/reports
@@ -159,6 +160,16 @@ dict for {name change} $swaps {
 }
 close $handle
 puts "Routed timing: [dict size $swaps] cells swapped in all"
+
+# LOAD SLEW
+# Read, not mended: a buffer here would need the router again. The timing stage before the
+# router's repair passes (and the ECO stage) splits nets whose loads come within 15% of the limit.
+# Each load over Liberty's limit at SS or FF is listed, for sign-off's electrical check to judge.
+set handle [open $flow_dir/reports/5_route_eco.load_slew w]
+dict for {net pins} [slow_loads $load_slew_limit] {
+  puts $handle "$net [llength $pins] [get_full_name [lindex $pins 0]]"
+}
+close $handle
 save_stage 5_route_eco
 report_figures 5_route_eco
 report_corner_figures 5_route_eco

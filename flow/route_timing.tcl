@@ -72,20 +72,8 @@ proc buffer_slow_clock_sinks {} {
   }
   set count 0
   dict for {net pins} $groups {
-    insert_buffer -buffer_cell $clock_slew_buffer -load_pins $pins -buffer_name clock_slew_$count \
-      -net_name clock_slew_net_$count
     # The buffer is the new driver of the sinks' net. It goes to their centre.
-    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
-    set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
-      incr x $px
-      incr y $py
-    }
-    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-    $buffer setPlacementStatus PLACED
+    set buffer [buffer_loads $clock_slew_buffer $pins clock_slew $count 0]
     puts "Clock slew: [llength $pins] sinks of $net behind [$buffer getName]"
     incr count
   }
@@ -99,9 +87,10 @@ repair_timing -setup -setup_margin $routed_setup_margin -sequence "vt_swap,sizeu
 restore_banned_cells
 mend_hold
 
-# The clock buffers come last, because the nets that they split lose their extracted parasitics
-# and the repairs above are judged on those.
+# The clock buffers and the load slew buffers come last, because the nets that they split lose
+# their extracted parasitics and the repairs above are judged on those.
 buffer_slow_clock_sinks
+split_slow_loads
 
 legalize_changed_cells $routed
 check_placement
