@@ -196,7 +196,7 @@ The recorded sign-off runs of the release 1.1 build found one more, which holds 
      - Covered by
    * - `signoff` electrical failed on both routed levels of the release 1.1 build: pins over Liberty's 320 ps slew limit. On `fpa`, 13 pins at FF (334 ps at worst), all loads of one net, `net9001`, which a `BUFx24` from placement's repair drives to 53 loads over about 28 by 29 um: the driver's own slew is 14 ps and the rest is the wire's. On `fpa_eco`, 24 pins at SS (340 ps at worst), 7 at TT and 8 at FF, the loads of three buffers (`place10836`, `place10873`, `place10875`) that stood at up to 315 ps at SS in `fpa`, so the updated kit's capacitance took them over. On the extraction of the router's full passes, the flow's repair there (`repair_design -slew_margin 10`) found 41 slew violations and repaired 40 nets, and left `net9001` as it was, though its loads read 305 ps at SS and 327 ps at FF; nothing after it looked at slew again.
      - serious
-     - Open. The flow must judge slew at every load pin at both corners, with a margin, after the router's full passes and again on the routed layout, split a net whose far loads are over it by a buffer at their centre, and route the split nets again in a scripted stage on the routed database; the ECO level needs the same after its route. Until then neither level is signed off at release 1.1.
+     - The timing stage after the router's full passes, and the ECO stage on its estimate, read every load pin's slew at SS and FF and move the loads over 272 ps (15% under the limit) behind a `BUFx6f` halfway from the driver to their centre, so that the router's repair passes route them. The routed timing stage lists every load still over 320 ps (`reports/5_route_eco.load_slew`). On a copy of the routed `fpa` the reading found 143 loads on 25 nets over 272 ps, `net9001` and the three nets that failed on `fpa_eco` among them. Not yet built to sign-off: release 1.1 waits for it.
      - `signoff` electrical on both levels of the release 1.1 build (failed, record "Release 1.1 build"). No own check stands in.
 
 Raised without a failing case, and settled in the interface specification: writebacks in flight at an activation (writebacks always proceed), the drain's wait (8 cycles after allocation against the directory's 4-cycle table contract), stamp wrap (ages are compared modulo 2^16), completion kinds 2 and 3 (counted and dropped), clearing the enable in mid-traffic (held tokens and slots finish normally), late acknowledgments after a reset (the network's ordering contract), a synchronizer's first stage feeding a scan successor (no chain ends there), and the ECO's margins (judged after the first layout).

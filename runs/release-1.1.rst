@@ -244,6 +244,12 @@ The setup figures of `fpa_eco`, and its hold, are `signoff`'s own from the stopp
 What is left
 ------------
 
-Release 1.1 is not made. Both layouts fail `signoff` electrical on a few pins each, for the reason above, and nothing else failed in the runs that ended. The fix is a stage of the flow, not a setting: judge slew at every load pin, at both corners and with a margin, after the router's full passes and again on the routed layout; split a net whose far loads are over it with a buffer at their centre; and route the split nets again on the routed database, in a scripted stage, before extraction and the routed timing stage. The ECO level needs the same after its own route. Then both levels are rebuilt from the changed stage, recorded, and released. The ECO's route took 2 h 42 min here, so that rebuild, with both levels' sign-off and release runs, takes longer than one session.
+Release 1.1 is not made. Both layouts fail `signoff` electrical on a few pins each, for the reason above, and nothing else failed in the runs that ended.
+
+Commit 65d22cd adds the fix to the flow. The timing stage after the router's full passes reads every input pin's slew at SS and FF on the draft route's extraction, after its own `repair_design`, and moves the loads over 272 ps (15% under the limit) of each net behind a `BUFx6f` placed halfway from the driver to their centre; the router's repair passes then route them with the stage's other changes. The ECO stage does the same on its merged estimate. The routed timing stage lists every load still over 320 ps in `reports/5_route_eco.load_slew`, for sign-off to judge. In a copy of a session on the routed `fpa` of this build, the reading took 81 s and found 143 loads on 25 nets over 272 ps, the worst `_102283_/A1` at 334.0 ps: `net9001` (28 loads) and the three nets that failed on `fpa_eco` (`net10835`, `net10872` and `net10874`) among them. Whether the split nets route under the limit is for the rebuild to show.
+
+The timing stage then ran again at commit 65d22cd in the same build folder (`make build/flow/fpa/5_route_timed.odb`, 579 s), from the unchanged draft route. Its `repair_design` repaired the same 40 nets as before, the clock slew step added the same 3 buffers, and the load slew step found 161 loads on 33 nets over 272 ps, the worst `_108368_/B` at 366.1 ps, and added 33 buffers, `net9001` (23 loads) and the three nets of `fpa_eco` among them. The stage changed 99 cells against 66 and left 203 nets without wires; its estimate reads setup +11.0 ps at SS (against +10.7 ps) and hold +16.1 and +5.2 ps at SS and FF, with 66,466 instances and 8,862.2 um2. The build folder keeps that database, so the rebuild resumes at the repair stage of detailed routing.
+
+Both levels are then rebuilt from the timing stage, recorded, and released. The repair stage of detailed routing took 2 h here and the ECO's route 2 h 42 min, so that rebuild, with both levels' sign-off and release runs, takes longer than one session.
 
 Port skew at SS, 52.6 ps against 55.6 ps, has less margin than in release 1.0 (45.7 ps) and is the next figure to watch.

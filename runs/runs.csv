@@ -107,3 +107,4 @@ release-1.1-build,2026-12-24,04451e9,fpa_eco route full pass,67998,8907.9,54.07,
 release-1.1-build,2026-12-24,04451e9,fpa_eco route repair (fifth repair pass),67998,8907.9,54.07,50.92,,,,,0
 release-1.1-build,2026-12-24,04451e9,fpa_eco route_eco (flow extraction),67998,8907.9,54.07,50.92,0.0105,0.0,0.0053,,0
 release-1.1-build,2026-12-24,b7f3090,fpa_eco final (signoff --record: stopped; electrical failed),67998,8907.9,54.07,50.92,0.0105,0.0,0.0055,,0
+release-1.1-build,2026-12-24,65d22cd,route_timed with load slew split (estimate),66466,8862.2,53.85,50.71,0.0110,0.0,0.0052,,

@@ -33,7 +33,7 @@ Closed at release 1.0:
 Open:
 
 - release 1.0's starting utilization, 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending` at release 1.0). Main's floorplan starts at 49.98%, and the row is gone from `signoff/pending`.
-- release 1.1: `signoff` electrical on both levels of its build, where a few loads of long nets are over the slew limit (record "Release 1.1 build", section "What is left"). The flow needs a stage that judges slew at every load at both corners and splits such nets on the routed layout. Then both levels are rebuilt from that stage, and `signoff --record` and `--release` run on both.
+- release 1.1: `signoff` electrical on both levels of its build, where a few loads of long nets are over the slew limit (record "Release 1.1 build", section "What is left"). Commit 65d22cd splits such nets in the timing stage and the ECO stage, not yet built to sign-off. Both levels are to be rebuilt from the timing stage, then `signoff --record` and `--release` run on both.
 
 ## Targets and results
 
