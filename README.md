@@ -18,7 +18,7 @@ Release 1.1 is under way on main and is not signed off. It recovers cell area in
 - The routed timing stage buffers register clock pins over 60 ps at SS on either edge (65 ps, rising only, in release 1.0), for 57 ps at TT against sign-off's 60 ps.
 - Each level's views hold a scan DEF of every chain, and each timing model an early clock-to-output arc beside the late one. The DEF is read back against the netlist and the early arc against flat timing.
 
-The release 1.1 build, from an empty build folder at commit a681615 and resumed at 04451e9 (record "Release 1.1 build"), routed both levels with no violation and passed every check of ours on both: the views with their scan DEF and early arcs (19 of 19 read-back checks on each level), the scan shift simulation, the floorplan check (starting utilization 49.98%), the reset check, and the ECO check (1,559 banned instances replaced and none left, 1.03% of the others changed, the capacitance update alone -26.3 ps of setup at SS). `fpa` routed at 66,433 instances and 8,857.4 um2 of cells against 68,661 and 9,590.4 um2, and `fpa_eco` at 67,998 and 8,907.9 um2 against 69,958 and 9,638.8 um2. `signoff run signoff/fpa.toml --record` on it ended SIGNOFF FAIL, with 27 checks passed and `electrical` failed: 13 loads of one net over the 320 ps slew limit at FF, by up to 14 ps, a slew of the wire that the flow's repair does not split. Its other figures: setup +11.1 ps at SS, hold +17.7, +11.6 and +5.3 ps at SS, TT and FF, clock slew 46.0 ps at TT, port skew 52.6 ps at SS against 55.6 ps, IR drop 1.34% and 1.47%, and 90.99 mW at TT on `test=workload` against 91.75 mW. The ECO level's recorded run failed `electrical` too, on 24 pins at SS, and was stopped in its gate simulation. So release 1.1 is not made, and every figure in the table below is still release 1.0's.
+The release 1.1 build, from an empty build folder at commit a681615 and resumed at 04451e9 (record "Release 1.1 build"), routed both levels with no violation and passed every check of ours on both: the views with their scan DEF and early arcs (19 of 19 read-back checks on each level), the scan shift simulation, the floorplan check (starting utilization 49.98%), the reset check, and the ECO check (1,559 banned instances replaced and none left, 1.03% of the others changed, the capacitance update alone -26.3 ps of setup at SS). `fpa` routed at 66,433 instances and 8,857.4 um2 of cells against 68,661 and 9,590.4 um2, and `fpa_eco` at 67,998 and 8,907.9 um2 against 69,958 and 9,638.8 um2. `signoff run signoff/fpa.toml --record` on it ended SIGNOFF FAIL, with 27 checks passed and `electrical` failed: 13 loads of one net over the 320 ps slew limit at FF, by up to 14 ps, a slew of the wire that the flow's repair did not split at that commit. Its other figures: setup +11.1 ps at SS, hold +17.7, +11.6 and +5.3 ps at SS, TT and FF, clock slew 46.0 ps at TT, port skew 52.6 ps at SS against 55.6 ps, IR drop 1.34% and 1.47%, and 90.99 mW at TT on `test=workload` against 91.75 mW. The ECO level's recorded run failed `electrical` too, on 24 pins at SS, and was stopped in its gate simulation. So release 1.1 is not made, and every figure in the table below is still release 1.0's.
 
 The RTL was frozen at commit a4afbcb and has changed once since, for the failing bench run `test=stamp_wrap` (commit 8403545). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
@@ -33,7 +33,7 @@ Closed at release 1.0:
 Open:
 
 - release 1.0's starting utilization, 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending` at release 1.0). Main's floorplan starts at 49.98%, and the row is gone from `signoff/pending`.
-- release 1.1: `signoff` electrical on both levels of its build, where a few loads of long nets are over the slew limit (record "Release 1.1 build", section "What is left"). Commit 65d22cd splits such nets in the timing stage and the ECO stage, not yet built to sign-off. Both levels are to be rebuilt from the timing stage, then `signoff --record` and `--release` run on both.
+- release 1.1: `signoff` electrical on both levels of its build, where a few loads of long nets are over the slew limit (record "Release 1.1 build", section "What is left"). Commit 65d22cd splits such nets in the timing stage and the ECO stage, not yet built to sign-off. Both levels are to be rebuilt from the timing stage, which has rerun on the build (record "Release 1.1 build"), then `signoff --record` and `--release` run on both.
 
 ## Targets and results
 
