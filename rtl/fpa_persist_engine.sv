@@ -385,7 +385,9 @@ module fpa_persist_engine
   end
 
   // LOOKUP COMPARE
-  // The registered match also marks the slot that the owner's completion ends in C3.
+  // The registered match also marks the slot that the owner's completion ends in C3. A slot owns its line for the
+  // counter clear only while its owner is open, so a completion ended in this cycle is masked, and an allocation made
+  // in this cycle is added.
   logic [SLOTS-1:0] lookup_line_hit;
   logic [SLOTS-1:0] lookup_owner_hit;
   logic             lookup_alloc_hit;
@@ -410,7 +412,8 @@ module fpa_persist_engine
       lookup_match_r <= '0;
     end else begin
       slot_lookup_hit_r <= lookup_line_hit != '0 || lookup_alloc_hit;
-      slot_lookup_own_r <= (lookup_line_hit & lookup_owner_hit) != '0 || (lookup_alloc_hit && lookup_alloc_own);
+      slot_lookup_own_r <= (lookup_line_hit & lookup_owner_hit & owner_open & ~slot_end) != '0
+                        || (lookup_alloc_hit && lookup_alloc_own);
       lookup_match_r <= lookup_line_hit | (lookup_alloc_hit ? free_first : '0);
     end
   end

@@ -132,7 +132,9 @@ module fpa_regs
   end
 
   // ACCESS CONTROL
-  // No access starts before the reset sweep has ended, so a core reset holds off any access pending across it.
+  // No access starts before the reset sweep has ended, so a core reset holds off any access pending across it. An
+  // access already acknowledged keeps its acknowledge through a core reset until the request falls, so it ends once
+  // and is not performed again after the sweep.
   typedef enum logic [1:0] {
     IDLE = 2'd0,
     LOG  = 2'd1,
@@ -146,8 +148,12 @@ module fpa_regs
   assign access_begin = state == IDLE && core_req && sweep_done;
   assign write_access = access_begin && we_pin;
 
+  logic ack_held;
+
+  assign ack_held = state == ACK && core_req;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && !ack_held) begin
       state <= IDLE;
       core_ack <= 1'b0;
     end else begin
