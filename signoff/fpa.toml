@@ -1,9 +1,9 @@
 include = "signoff/fpa.limits.toml"
 design = "design.json"
 # The bench run test=stamp_wrap simulates 9 ms (8.4 million cycles). The gate simulation of the
-# final netlist runs about 1.5 us of it a second on this machine, against about 17 us on the
-# synthesized netlist, so each of its four starts takes about 100 minutes against 20 at patience 1.
-patience = 8
+# final netlist runs 1.1 to 1.5 us of it a second on this machine, against about 17 us on the
+# synthesized netlist, so each of its four starts takes 100 to 150 minutes against 20 at patience 1.
+patience = 10
 
 [files]
 synth = "build/flow/fpa/1_synth.v"
