@@ -234,7 +234,7 @@ Signals use M1 to M7. `VDD` and `VSS` are the M8 and M9 straps, 1.6 um wide at a
 Clocks and modes
 ----------------
 
-`clk` carries `core_clk` at 1.111 ns. `reg_clk` is asynchronous to it at 10 ns. In scan shift both run at 10 ns with `scan_en` at 1. The register port crossings are inside the block and bounded there, so the top sees `reg_` ports timed to `reg_clk` only. There are nine scan chains (`scan_in[8:0]` to `scan_out[8:0]`), eight in `core_clk` and the last in `reg_clk`. Every scan flop inverts, so the top's pattern generator must use the chain order in `fpa.scan.def` ("Scan chains" above).
+`clk` carries `core_clk` at 1.111 ns. `reg_clk` is asynchronous to it at 10 ns. In scan shift both run at 10 ns with `scan_en` at 1. The register port crossings are inside the block and bounded there, so the top sees `reg_` ports timed to `reg_clk` only. `reg_rst_n` must be held low for at least 4 `reg_clk` cycles with `clk` running. `reg_ack` is low from the third `reg_clk` edge after the pin falls until an access after the release. There are nine scan chains (`scan_in[8:0]` to `scan_out[8:0]`), eight in `core_clk` and the last in `reg_clk`. Every scan flop inverts, so the top's pattern generator must use the chain order in `fpa.scan.def` ("Scan chains" above).
 
 Timing at the ports
 -------------------

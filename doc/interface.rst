@@ -306,7 +306,7 @@ A request is taken in cycle n when `dir_req_valid` and `dir_ready` are both high
 The verdict is decided in cycle n+2 (the decision cycle) from the tokens and slots that stand in that cycle. A token or slot stands in cycle k if it was granted or allocated in cycle k or earlier and was not released or freed before cycle k. So a grant or allocation made in cycle k is seen by a request whose decision cycle is k, and a release in cycle k is seen only from decision cycle k+1. For a request on line L from transaction (core, txn), in order:
 
 #. Proceed if the arbiter is disabled or the opcode is of the writeback class.
-#. Proceed if the persistent request on L is owned by (core, txn), whoever holds L's token. This holds from the slot's allocation until it is freed, also after its owner has completed, so a new use of the ID proceeds on L while the old slot deactivates.
+#. Proceed if L's slot was allocated for (core, txn), whoever holds L's token. This holds from the slot's allocation until it is freed, also after its owner has completed, so a new use of the ID proceeds on L while the old slot deactivates.
 #. NAK if a persistent request of another transaction holds L, from the cycle of its slot's allocation to the cycle in which the slot is freed.
 #. Hold if L's reservation token belongs to another transaction. The directory parks the request and replays it later.
 #. Proceed otherwise.
@@ -316,7 +316,7 @@ A hold or NAK verdict ordered by the arbiter is never reported back on the compl
 A completion is taken in cycle m when `dir_cpl_valid` and `dir_ready` are both high. Its effects on tokens and slots are made in cycle m+3 (the completion's decision cycle):
 
 - A directory NAK (kind 1) increments the line's counter, saturating at 255. It then may grant a token or escalate, as below.
-- A completion (kind 0) releases L's token if (core, txn) holds it, and ends L's persistent request if (core, txn) owns it. In either case L's counter is cleared to 0. A completion of (core, txn) also cancels its wait-queue entry and priority escalation, if any, and ends the transaction for the age tracker.
+- A completion (kind 0) releases L's token if (core, txn) holds it, and ends L's persistent request if (core, txn) owns it. A slot is owned by the transaction it was allocated for from its allocation until that transaction completes. In either case L's counter is cleared to 0. A completion of (core, txn) also cancels its wait-queue entry and priority escalation, if any, and ends the transaction for the age tracker.
 - A completion of kind 2 or 3 is counted as a protocol error and dropped.
 
 Nothing else changes a counter: other requesters' completions never clear it.
@@ -346,6 +346,8 @@ A directory NAK of (core, txn) on L taken in cycle m escalates in cycle m+3 when
 - L's counter after the increment is at or above the persistent threshold (escalation by count), or
 - age escalation is enabled, (core, txn) is the slice's oldest outstanding transaction, and its age is above the age threshold (escalation by age).
 
+A NAK that meets both conditions escalates by count.
+
 A hold or NAK verdict to the slice's oldest transaction while it is above the age threshold also escalates it by age, in the cycle after the verdict's decision cycle. It makes no escalation when a directory NAK or a completion of the same transaction is decided in that cycle, and only the NAK's escalation is then made. An escalation from a verdict never allocates a slot directly. It goes into the priority escalation if that is empty and not loaded by a directory NAK in the same cycle. Otherwise it joins the wait queue, unless an escalation of a directory NAK joins the queue in the same cycle. It is then dropped without being counted, and it is made again at the transaction's next hold or NAK verdict.
 
 An escalation is not made when the transaction already owns a slot, has an entry in the wait queue, or is in the priority escalation. A slot stops counting as owned when its owner completes, so a new use of the ID can escalate while that slot still sends its deactivation. Otherwise:
@@ -355,7 +357,7 @@ An escalation is not made when the transaction already owns a slot, has an entry
 - A count escalation on a line that already has a slot is dropped, because that slot already holds the line off for every other requester.
 - When the wait queue is full, the escalation is dropped and counted as a queue-full retry. It is tried again at that transaction's next directory NAK.
 
-The wait queue holds 64 entries in order. At its head, an entry is dropped if its transaction completed after it was queued, or if its line already has a slot. Otherwise it takes the next free slot. One slot at most is allocated in any cycle: the priority escalation first, then a direct allocation, then the queue head.
+The wait queue holds 64 entries in order. At its head, an entry is dropped if its transaction completed after it was queued, or if its line already has a slot. Otherwise it takes the next free slot. One slot at most is allocated in any cycle: the priority escalation first, then a direct allocation, then the queue head. It is the lowest-numbered free slot.
 
 At most one persistent request exists for a line.
 
@@ -364,7 +366,7 @@ Persistent requests and the drain
 
 The arbiter has 16 slots. A slot is allocated with its line and owner and, from that cycle, every request to the line from another transaction is NAKed. The slot then goes through these steps:
 
-#. Drain. The drain sequencer serves one slot at a time, in round-robin order among waiting slots. Its first table read for a slot is issued no earlier than 8 cycles after the slot's allocation cycle. The directory guarantees that a request given a proceed verdict in cycle v is visible to table reads issued in cycle v+4 or later, so every proceed that the slot could not stop is in the table by then. A walk reads entries 0 to 63 in order. A read is transferred in a cycle with `drn_rd_valid` and `drn_rd_ready` both high. Responses come back in read order, one for each read, any number of cycles later (one at least). Each valid entry on the slot's line whose (core, txn) is not the owner's is an in-flight transaction. It is written to the drain log the first time its table index is seen in this drain. The sequencer walks again until one whole walk finds no in-flight transaction. It never waits for a completion, because a completion can pass between a table read and its response.
+#. Drain. The drain sequencer serves one slot at a time, in round-robin order among waiting slots. It drains one slot until its clean walk or its stop before it takes another. Only slots whose first read may already be issued are waiting, and after a core reset the round robin starts at slot 0. Its first table read for a slot is issued no earlier than 8 cycles after the slot's allocation cycle. The directory guarantees that a request given a proceed verdict in cycle v is visible to table reads issued in cycle v+4 or later, so every proceed that the slot could not stop is in the table by then. A walk reads entries 0 to 63 in order. A read is transferred in a cycle with `drn_rd_valid` and `drn_rd_ready` both high. Once `drn_rd_valid` is high, it and `drn_rd_index` hold until the read is taken, also when the drain stops, and the responses of a stopped drain are dropped. Responses come back in read order, one for each read, any number of cycles later (one at least). Each valid entry on the slot's line whose (core, txn) is not the owner's is an in-flight transaction. It is written to the drain log the first time its table index is seen in this drain. The sequencer walks again until one whole walk finds no in-flight transaction. It never waits for a completion, because a completion can pass between a table read and its response.
 #. Activation. The slot sends an activate flit and collects one acknowledgment from each of the 64 cores. After the last one, the persistent request is in effect.
 #. Deactivation. When the owner completes, the slot sends a deactivate flit and collects 64 acknowledgments again. After the last one the slot is freed.
 
@@ -390,6 +392,28 @@ The owner's completion ends its persistent request at whatever step it has reach
 
 A withdrawn activation never appears on `net_tx_data` once `net_tx_valid` has been high for it. The withdrawal is possible only before that.
 
+The interface leaves the timing of these steps free. The design takes them at these cycles, with a the cycle of a slot's last deactivation acknowledgment, k an allocation or decision cycle, and r the cycle of a drain's last response:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - slot freed after its last deactivation acknowledgment
+     - a+3
+   * - priority escalation takes a free slot
+     - the first cycle after its load in which its line has no slot and a slot is free
+   * - wait-queue head allocates or drops its entry
+     - k+4 for a count escalation decided in k that enters an empty queue, 3 or 4 cycles after the entry ahead of it leaves, or the cycle a slot is freed when it waits for one
+   * - waiting flit offered
+     - 2 cycles after the flit is owed or after the previous transfer
+   * - drain's first table read
+     - k+8 for a slot allocated in k when no drain is busy, otherwise r+5 after the drain before it
+   * - next read of a walk
+     - the cycle after the previous read is transferred, and read 0 of the next walk in r+3
+
+A drain response presented in cycle r is taken in cycle r+1, and is not logged if the owner's completion is decided in r+1 or earlier. The last response of a clean walk ends the drain in r+3, and DRAINS counts it if the completion is decided in r+3 or later.
+
 Phases. Every slot has a phase bit. The reset deactivation of every slot carries phase 0. Each later broadcast of a slot carries the inverse of that slot's previous phase, so an activation after reset carries 1 and its deactivation 0. An acknowledgment counts when its slot is collecting and its phase equals the broadcast's phase, and it arrives in a cycle after the flit's transfer. Any other acknowledgment is stale: it is counted and dropped. A second acknowledgment from one core for one broadcast is absorbed.
 
 The network must deliver a slot's broadcasts to each core in order, and each core acknowledges each broadcast once. An acknowledgment still in flight from before a core reset can be taken for the reset deactivation's (phase 0) or for the slot's first activation after the reset (phase 1). The core then still holds the flit of that broadcast and takes it before any later flit of the slot, so no request stays in effect and no core misses an activation. Its own acknowledgment of that broadcast is absorbed if the collection is still open, and is stale otherwise.
@@ -397,7 +421,7 @@ The network must deliver a slot's broadcasts to each core in order, and each cor
 Age tracking
 ------------
 
-A transaction is outstanding from its first request until its completion (kind 0). Its first request is one whose (core, txn) is not outstanding. The age stamp is the value of a 16-bit tick count, which advances every 256 cycles, taken at the first request. Retries keep the stamp. Ages are compared modulo 2^16, so a transaction is taken as older than another only while their stamps are less than 2^15 ticks apart.
+A transaction is outstanding from its first request until its completion (kind 0). Its first request is one whose (core, txn) is not outstanding. The age stamp is the value of a 16-bit tick count taken at the first request. The tick count is 0 from the end of the synchronized core reset and advances every 256 cycles. A first request is stamped with the count of its decision cycle. Retries keep the stamp. Ages are compared modulo 2^16, so a transaction is taken as older than another only while their stamps are less than 2^15 ticks apart.
 
 The slice's oldest transaction is the head (oldest outstanding transaction) of the core whose head is oldest, the lowest core winning a tie. Within a core, the outstanding transaction with the oldest stamp is the head, the lowest transaction ID winning a tie. The result may lag requests and completions by up to 12 cycles, because it is advisory.
 
@@ -406,7 +430,7 @@ A request and a completion of the same transaction in one cycle are taken as the
 Register port
 -------------
 
-The register port is a four-phase handshake in `reg_clk`. The master sets `reg_we`, `reg_addr` and `reg_wdata` and raises `reg_req`. The arbiter performs the access and raises `reg_ack`, with `reg_rdata` valid for a read. The master then drops `reg_req`, and the arbiter drops `reg_ack`. `reg_we`, `reg_addr` and `reg_wdata` must be held from the rise of `reg_req` until `reg_ack` rises. An access takes up to 10 `reg_clk` cycles with both clocks running. Registers live in the core domain, so a write takes effect in the core some cycles before `reg_ack` rises.
+The register port is a four-phase handshake in `reg_clk`. The master sets `reg_we`, `reg_addr` and `reg_wdata` and raises `reg_req`. The arbiter performs the access and raises `reg_ack`, with `reg_rdata` valid for a read. The master then drops `reg_req`, and the arbiter drops `reg_ack`. `reg_we`, `reg_addr` and `reg_wdata` must be held from the rise of `reg_req` until `reg_ack` rises. An access takes up to 10 `reg_clk` cycles with both clocks running, and `reg_ack` falls at most 10 `reg_clk` cycles after `reg_req` falls. Either clock may stop. An access then completes once both run again. Registers live in the core domain, so a write takes effect in the core some cycles before `reg_ack` rises.
 
 Addresses are word addresses. A read of an address not listed returns 0 and a write to it is ignored, with the handshake completed as usual. Write data outside a register's fields is ignored, and such bits read as 0. No writable field reaches above bit 15, so `reg_wdata` [31:16] is never used.
 
@@ -455,52 +479,52 @@ Addresses are word addresses. A read of an address not listed returns 0 and a wr
      - [4:0] next drain-log position, [5] the log has wrapped
    * - 0x010
      - NAK_EVENTS
-     - rc
+     - wc
      - 0
      - directory NAKs taken
    * - 0x011
      - TOKEN_GRANTS
-     - rc
+     - wc
      - 0
      - tokens granted
    * - 0x012
      - HOLD_VERDICTS
-     - rc
+     - wc
      - 0
      - hold verdicts sent
    * - 0x013
      - NAK_VERDICTS
-     - rc
+     - wc
      - 0
      - NAK verdicts sent
    * - 0x014
      - COUNT_ESCALATIONS
-     - rc
+     - wc
      - 0
      - escalations by count accepted (slot, queue or priority)
    * - 0x015
      - AGE_ESCALATIONS
-     - rc
+     - wc
      - 0
      - escalations by age accepted
    * - 0x016
      - QUEUE_FULL_RETRIES
-     - rc
+     - wc
      - 0
      - escalations dropped because the wait queue was full
    * - 0x017
      - DRAINS
-     - rc
+     - wc
      - 0
      - drains finished with a clean walk
    * - 0x018
      - STALE_ACKS
-     - rc
+     - wc
      - 0
      - stale acknowledgments dropped
    * - 0x019
      - PROTOCOL_ERRORS
-     - rc
+     - wc
      - 0
      - completions of kind 2 or 3
    * - 0x100 + 2i
@@ -514,23 +538,23 @@ Addresses are word addresses. A read of an address not listed returns 0 and a wr
      - 0
      - drain-log entry i, bits [45:32] in [13:0]
 
-Event counters are 32 bits and saturate at 0xFFFFFFFF. A write of any value to a counter (access rc) clears it. A threshold or enable written during traffic takes effect for decisions made after the write reaches the core, with no guarantee about decisions in flight in the same cycles.
+Event counters are 32 bits and saturate at 0xFFFFFFFF. A write of any value clears a counter, and a read leaves it unchanged (access wc). A threshold or enable written during traffic takes effect for decisions made after the write reaches the core, with no guarantee about decisions in flight in the same cycles.
 
 Reset
 -----
 
-`rst_n` clears all core state. It passes a two-flop synchronizer, so `dir_ready` falls up to three cycles after the pin falls. The synchronized reset clears the pipelines, so a request whose verdict has not been presented by then gets none. That covers the requests taken in those cycles and in the four cycles before `dir_ready` falls. Completions in that window are lost with the rest of the core state. The directory replays every request that has no verdict once `dir_ready` rises. While `dir_ready` is low, requests and completions are ignored, and `dir_vrd_valid`, `net_tx_valid` (except for the reset deactivations) and `drn_rd_valid` are low.
+`rst_n` clears all core state. It passes a two-flop synchronizer, so `dir_ready` falls up to three cycles after the pin falls. The synchronized reset clears the pipelines, so a request whose verdict has not been presented by then gets none. That covers the requests taken in those cycles and in the four cycles before `dir_ready` falls. Completions in that window are lost with the rest of the core state. The directory replays every request that has no verdict once `dir_ready` rises. While `dir_ready` is low, requests, completions and drain responses are ignored, and `dir_vrd_valid`, `net_tx_valid` (except for the reset deactivations) and `drn_rd_valid` are low. The directory must therefore answer every table read taken before a core reset before `dir_ready` rises.
 
 After the synchronized reset is released, the arbiter:
 
-- clears every retry counter and the drain log over 128 cycles, and
+- clears every retry counter and the drain log over 128 cycles (the reset sweep), and
 - sends a reset deactivation (flit bit 7 set, phase 0) for each of the 16 slots, in slot order, and collects 64 acknowledgments for each.
 
-`dir_ready` rises in the cycle after both are done. The first request taken then is handled normally. The configuration registers return to their reset values and the event counters to 0. Note that `dir_ready` cannot rise while the network withholds acknowledgments.
+`dir_ready` rises 5 cycles after the cycle of the last acknowledgment of the reset deactivations. The sweep has always ended by then, since the 1,024 acknowledgments take a cycle each. The first request taken then is handled normally. The configuration registers return to their reset values and the event counters to 0. Note that `dir_ready` cannot rise while the network withholds acknowledgments. Counting the cycle that ends with the first `clk` edge to sample `rst_n` high as cycle 0, an acknowledgment is taken from cycle 2 on, and earlier ones are ignored. One taken with no collection open is counted as stale. The first reset deactivation is transferred in cycle 3 at the earliest, so an acknowledgment counts for it from cycle 4.
 
-A register access pending during a core reset completes after it, because the core starts no register access until the reset sweep has ended. An access that the core had already acknowledged before the reset completes with the data captured before the reset, since the core's read-data register has no reset. A write already performed before the reset is lost with the rest of the configuration, and a write performed again after it takes effect.
+A register access pending during a core reset is performed once after it, because the core starts no register access until the reset sweep has ended. An access that the core had already acknowledged before the reset is not performed again. `reg_ack` stays high until `reg_req` falls, with the data captured before the reset, since the core's read-data register has no reset. A write performed before the reset is lost with the rest of the configuration.
 
-`reg_rst_n` clears only the register port's own flops in `reg_clk`: `reg_ack` is low and nothing is captured from the pins while it is asserted. The core side finishes any handshake in progress and returns to idle when it sees the request drop. An access whose request rises in the first `reg_clk` cycle after `reg_rst_n` is released is handled normally.
+`reg_rst_n` clears only the register port's own flops in `reg_clk`. It passes a two-flop synchronizer and the port reset is synchronous, so `reg_rst_n` must be held low for at least 4 `reg_clk` cycles with `clk` running. `reg_ack` is low from the third `reg_clk` edge after the pin falls until an access after the release, and nothing is captured from the pins while the port reset is applied. The core side finishes any handshake in progress and returns to idle when it sees the request drop. An access whose request rises in the first `reg_clk` cycle after `reg_rst_n` is released is handled normally.
 
 Scan
 ----
