@@ -102,11 +102,11 @@ The command line of each run stands beside its log under `build/signoff/fpa/benc
      - finding 4, drain log
      - pass
    * - `test=review5`
-     - A's NAKs interleaved with completions of other transactions on its line and on a line with the same counter, until A takes the token at the threshold, then the release, checked to the cycle.
+     - A's NAKs interleaved with completions of other transactions on its line and on a line with the same counter, until A takes the token at the threshold, then the release, checked to the cycle. Then a new use of a slot owner's ID (6.3) proceeds and completes while the old slot's deactivation acknowledgments are held, between two NAKs and a third of 7.1, first on a line with the same counter and then on the owner's line. The third NAK must escalate by count, the next request of 8.2 on the line must be NAKed, and COUNT_ESCALATIONS must count both escalations.
      - finding 5
      - pass
    * - `test=core_reset`
-     - A core reset in mid-traffic with a slot in effect and a register read pending, a request in the first cycle after `dir_ready` rises, a register access after the reset, then ten more resets across register reads. Last, one core's activation acknowledgment held by the network across a reset and counted for the slot's first activation after it.
+     - A core reset in mid-traffic with a slot in effect and a register read pending, a request in the first cycle after `dir_ready` rises, a register access after the reset, then ten more resets across register reads. Last, one core's activation acknowledgment held by the network across a reset and counted for the slot's first activation after it. Then seven reads of AGE_THRESHOLD (0x1010) whose master holds `reg_req` 60 `reg_clk` cycles past `reg_ack` and puts a write of 0x55 to PERSIST_THRESHOLD on the pins once `reg_ack` rises, with the core reset asserted for 3 to 5 cycles 4 to 50 core cycles into the access. `reg_ack` must rise once and stay high until `reg_req` falls, a read acknowledged before the sweep must return 0x1010 and one raised after the reset the reset value, and PERSIST_THRESHOLD must still read 12.
      - finding 6, R2 case 5, message model
      - pass
    * - `test=reg_reset`
@@ -342,3 +342,6 @@ Not checked
 - We have not judged the testbench on a netlist beyond the gate-level timing run described under "Build and simulation time".
 - The modulo compare of ages is judged only on the compares that the head of core 21 passes through: its bank's lane minimum, the bank minimum and the three levels of the tree. Ages of 2^16 ticks or more, which would wrap, are never reached.
 - During the idle stretch of `test=stamp_wrap` only the quiet outputs and `dir_ready` are checked.
+- The testbench's reset tracking expects `dir_ready` low once `rst_n` has risen, so every core reset it applies is at least 3 cycles long. The interface gives no minimum width for `rst_n`, and shorter pulses are not run.
+- The register master drives `reg_req` with a nonblocking assignment at a `reg_clk` edge, and the pin flop takes it at that same edge, so every access starts one `reg_clk` cycle earlier than with a master whose outputs change after the edge.
+- The four-state reset check applies both resets with both clocks running. The core reset alone keeps the register access state while an acknowledged request is up, so a power-up with `rst_n` alone, or with `reg_clk` stopped, would leave that state unknown in a four-state simulation until the port reset clears the request. This is by reasoning and was not simulated.

@@ -2859,6 +2859,65 @@ module fpa_tb;
     wait_verdict(57, 2);
   endtask
 
+  // NEW USE OF A SLOT OWNER'S ID
+  // The new use of 6.3 completes while the old slot still deactivates, so it ends nothing and the counter that 7.1
+  // shares keeps its two NAKs. 7.1 runs on an aliasing line first, then on owner_line itself.
+  task automatic test_reuse_completion();
+    bit [49:0] owner_line = 50'h2e3112cfa8253;
+    bit [49:0] alias_line = 50'h1e3112ffa8253;   // same counter as owner_line
+    bit [49:0] line;
+    int p;
+    int m;
+    int limit;
+    configure(1, 255, 3, 64);
+    /* verilator unroll_disable */
+    for (int variant = 0; variant < 2; variant++) begin
+      line = variant == 0 ? alias_line : owner_line;
+
+      // Slot of 6.3 in effect, deactivation held at core 3
+      m = cycle + 4;
+      nak_at(6, 3, owner_line, m);
+      nak_at(6, 3, owner_line, m + 1);
+      nak_at(6, 3, owner_line, m + 2);
+      wait_active(6, 3, 3000);
+      p = find_pr(6, 3);
+      ack_hold_core = 3;
+      complete(6, 3, 0);
+
+      // Two NAKs of 7.1, then a new use of 6.3
+      m = cycle + 4;
+      nak_at(7, 1, line, m);
+      nak_at(7, 1, line, m + 1);
+      wait_cycles(6);
+      expect_request(6, 3, owner_line, 4, PROCEED);
+      complete(6, 3, 0);
+      wait_cycles(4);
+
+      // Old slot freed
+      ack_hold_core = -1;
+      limit = cycle + 400;
+      while (p >= 0 && pr_deact_done[p] == INF && cycle < limit) wait_cycles(1);
+      if (p < 0 || pr_deact_done[p] == INF) fail("deactivation of 6.3 not acknowledged");
+      wait_cycles(FREE_BOUND + 2);
+
+      // Third NAK of 7.1 escalates by count
+      m = cycle + 4;
+      nak_at(7, 1, line, m);
+      send_at(8, 2, line, 0, m + 10);
+      wait_verdict(8, 2);
+      if (tx_vcode[ident(8, 2)] != NAK)
+        fail($sformatf("request of 8.2 on line %h after the third NAK of 7.1 got verdict %0d, expected NAK",
+                       line, tx_vcode[ident(8, 2)]));
+      wait_active(7, 1, 3000);
+      p = find_pr(7, 1);
+      if (p < 0 || pr_act_offer[p] == INF)
+        fail($sformatf("no activation for 7.1 on line %h, expected its persistent request by count", line));
+      complete(7, 1, 0);
+      wait_no_pr(3000);
+    end
+    reg_expect(A_NAK_EVENTS + 4, ev_count_esc, "COUNT_ESCALATIONS after the new uses of 6.3");
+  endtask
+
   // CORE RESET IN MID-TRAFFIC
   int pending_data;
   bit pending_done;
@@ -2970,6 +3029,105 @@ module fpa_tb;
     complete(62, 0, 0);
     wait_no_pr(3000);
     wait_cycles(400);
+  endtask
+
+  // CORE RESET ACROSS A HELD REGISTER ACCESS
+  // The offset counts core cycles from the reg_clk edge before the one that raises reg_req. Once reg_ack rises, the
+  // master puts a write of 0x55 to PERSIST_THRESHOLD on the pins, as the handshake allows, and holds reg_req for 60
+  // more reg_clk cycles.
+  task automatic held_access(int offset, int width);
+    int rises = 0;
+    int falls = 0;
+    int held = -1;
+    int n = 0;
+    int data = 0;
+    int ack_cycle = INF;
+    int release_cycle = INF;
+    bit previous = 0;
+    bit pending = 0;
+    reg_write(A_AGE, 32'h1010);
+    cfg_age = 32'h1010;
+    @(posedge reg_clk);
+    fork
+      begin
+        wait_cycles(offset);
+        rst_n = 0;
+        wait_cycles(width);
+        rst_n = 1;
+        release_cycle = cycle;
+      end
+      begin
+        @(posedge reg_clk);
+        reg_we <= 0;
+        reg_addr <= A_AGE;
+        reg_wdata <= 0;
+        reg_req <= 1;
+        pending = !rst_n || release_cycle != INF;
+        while (held < 60 && n < 400) begin
+          @(posedge reg_clk);
+          n++;
+          if (reg_ack === 1'b1 && !previous) begin
+            rises++;
+            if (rises == 1) begin
+              data = int'(reg_rdata);
+              ack_cycle = cycle;
+              held = 0;
+              reg_we <= 1;
+              reg_addr <= A_PERSIST;
+              reg_wdata <= 32'h55;
+            end
+          end else if (reg_ack !== 1'b1 && previous)
+            falls++;
+          previous = reg_ack === 1'b1;
+          if (held >= 0) held++;
+        end
+        reg_req <= 0;
+        n = 0;
+        do begin
+          @(posedge reg_clk);
+          n++;
+        end while (reg_ack === 1'b1 && n <= REG_BOUND);
+      end
+    join
+
+    // One access, acknowledged until reg_req fell
+    if (rises == 0)
+      fail($sformatf("reg_ack never rose for a read with the core reset at %0d", offset));
+    if (rises > 1)
+      fail($sformatf("reg_ack rose %0d times while reg_req was high (reset at %0d for %0d cycles), expected once",
+                     rises, offset, width));
+    if (falls > 0)
+      fail($sformatf("reg_ack fell while reg_req was high (reset at %0d for %0d cycles), %s", offset, width,
+                     "expected it high until reg_req fell"));
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack still high %0d cycles after reg_req fell", REG_BOUND));
+
+    // The core starts no access before the reset sweep ends, so an earlier acknowledge is of the access it had
+    // taken before the reset, and a request raised after rst_n fell is acknowledged only after the sweep.
+    if (rises > 0 && pending && ack_cycle < release_cycle + 128)
+      fail($sformatf("read raised after the core reset at %0d acknowledged before the reset sweep, expected after it",
+                     offset));
+    else if (rises > 0 && ack_cycle < release_cycle + 128 && data != 32'h1010)
+      fail($sformatf("read of AGE_THRESHOLD acknowledged before the reset sweep returned 0x%0h, expected 0x1010",
+                     data));
+    else if (rises > 0 && ack_cycle >= release_cycle + 128 && data != 64)
+      fail($sformatf("read of AGE_THRESHOLD pending across the reset returned 0x%0h, expected its reset value 0x40",
+                     data));
+
+    while (rs_state != RS_RUN && cycle < watchdog) wait_cycles(1);
+    reg_expect(A_PERSIST, 12, $sformatf("PERSIST_THRESHOLD after a held read with the reset at %0d", offset));
+  endtask
+
+  // Widths start at three cycles, because the bench's reset tracking expects dir_ready low once rst_n has risen.
+  task automatic test_reset_after_ack();
+    int offsets [6] = '{4, 11, 14, 30, 44, 50};
+    auto_new = 0;
+    settle(8000);
+
+    // Reset just after the core acknowledges
+    held_access(17, 3);
+
+    // Offsets from a pending request to one already acknowledged at the port
+    foreach (offsets[i]) held_access(offsets[i], 3 + i % 3);
   endtask
 
   // REGISTER RESET IN MID-ACCESS
@@ -4224,6 +4382,7 @@ module fpa_tb;
     #1;
     if (test == "review5") begin
       test_review5();
+      test_reuse_completion();
       test_done = 1;
     end
   end
@@ -4232,6 +4391,7 @@ module fpa_tb;
     #1;
     if (test == "core_reset") begin
       test_core_reset();
+      test_reset_after_ack();
       test_done = 1;
     end
   end
