@@ -29,7 +29,9 @@ report_corner_figures 5_global_route_unrepaired
 # Legalising the repairs and routing their nets again cost 56 ps of setup in the first trial, so
 # the repair runs a second round on the routes of the first. Each round's routes also took back
 # up to 80 ps of hold on scan inputs between clock-gated head registers, so a third round
-# repairs hold alone.
+# repairs hold. The third round's setup repair only swaps threshold voltages and pins, which keeps
+# footprints and routes, so its gain survives the reroute: the second round's reroute had left
+# -33.0 ps at SS, and these swaps alone took it to -6.5 ps on the same routes.
 foreach round {1 2 3} {
   global_route -start_incremental
   if {$round == 1} {
@@ -37,8 +39,10 @@ foreach round {1 2 3} {
   }
   if {$round < 3} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
-    restore_banned_cells
+  } else {
+    repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,swap" -repair_tns 100 -max_passes 10
   }
+  restore_banned_cells
   repair_hold $hold_buffer_limit
   mend_hold
   detailed_placement
