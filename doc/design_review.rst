@@ -91,6 +91,14 @@ The plan was reviewed against the requirements alone, by readings that each work
      - minor
      - The read is no longer repeated. A stamp write to the word being read waits in a hold register of its bank, and the recompute takes the held stamps.
      - bench `test=oldest` (burst cases), pipeline model
+   * - Found in the RTL: a completion of a new use of a slot owner's ID, while the old slot still deactivates, clears the line's counter, so the next escalation by count on the line or on one sharing its counter is lost.
+     - serious
+     - The owner match that the counter clear reads counts a slot only while its owner has not completed, the completion decided in the same cycle included.
+     - bench `test=review5`
+   * - Found in the RTL: a core reset just after the core acknowledges a register access drops `reg_ack` while `reg_req` is still high, and the core performs a second access after the sweep from whatever the pins then hold.
+     - serious
+     - The core reset keeps the access state and its acknowledge while the acknowledged request is up.
+     - bench `test=core_reset`
 
 A reading of the first signed-off layout (commit 7dc7dcb: its constraints, floorplan, flow, records and layout picture) found the cases below. Each was shown by a check or a run before its fix.
 

@@ -108,3 +108,7 @@ release-1.1-build,2026-12-24,04451e9,fpa_eco route repair (fifth repair pass),67
 release-1.1-build,2026-12-24,04451e9,fpa_eco route_eco (flow extraction),67998,8907.9,54.07,50.92,0.0105,0.0,0.0053,,0
 release-1.1-build,2026-12-24,b7f3090,fpa_eco final (signoff --record: stopped; electrical failed),67998,8907.9,54.07,50.92,0.0105,0.0,0.0055,,0
 release-1.1-build,2026-12-24,65d22cd,route_timed with load slew split (estimate),66466,8862.2,53.85,50.71,0.0110,0.0,0.0052,,
+release-1.1-rebuild,2026-12-24,752b8c4,place,62187,8235.7,50.85,47.92,0.0304,0.0,,,
+release-1.1-rebuild,2026-12-24,752b8c4,cts,65367,8761.6,53.37,50.26,0.0006,0.0,-0.0099,,
+release-1.1-rebuild,2026-12-24,752b8c4,global_route (stopped at the -20 ps gate),66160,8856.7,,,-0.0330,,0.0051,0,
+release-1.1-rebuild,2026-12-24,3ac53b3,global_route,66160,8856.8,53.82,50.69,-0.0029,-0.0029,0.0051,0,

@@ -11,16 +11,25 @@ Both levels are signed off and released. Release 1.0 is commit 6156e15: its chec
 - `fpa` (installed kit): `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (its 14 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
 - `fpa_eco` (updated kit): `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks. The ECO replaced all 1,238 banned instances and changed 0.87% of the others, counting the routed timing stage's swaps. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. Its route, a stage of its own from the ECO's global route, ended with no violation. `signoff run signoff/fpa_eco.toml --release` on the same build then ended SIGNOFF PASS with 30 checks, the record check among them (its 15 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and our ECO check, the floorplan check and the scan shift simulation passed.
 
-Release 1.1 is under way on main and is not signed off. It recovers cell area inside the frozen outline and adds two hand-off views (records "Area recovery for release 1.1" and "Release 1.1 build"):
+Release 1.0's RTL has two faults, repaired on main at commit 752b8c4 and in no signed-off layout yet (both listed in "Design review"):
+
+- A completion of a new use of a slot owner's ID, while the old slot still deactivates, clears the line's retry counter. The next escalation by count on that line, or on a line that shares its counter, can then be lost.
+- A core reset just after the core acknowledges a register access drops `reg_ack` while `reg_req` is still high, and the core performs a second access after the reset sweep from whatever the pins then hold.
+
+Each has a case in the testbench (in `test=review5` and `test=core_reset`) that fails on the RTL before the repair and passes after it (record "Release 1.1 rebuild").
+
+Release 1.1 is under way on main and is not signed off. It carries both repairs, recovers cell area inside the frozen outline and adds two hand-off views (records "Area recovery for release 1.1" and "Release 1.1 build"):
 
 - Synthesis keeps the fractional-drive `XOR2`, `XNOR2`, `AOI21` and `OAI21` cells, which the platform's don't-use list bans. The floorplan starts at 49.98% of the core less the keep-out against 52.95%, with 8,052.0 um2 of cells against 8,673.2 um2 and 1,128 fewer instances.
 - Each scan chain keeps the flops behind one clock gate together, so fewer hold delay cells stand on scan links between gated trees.
 - The routed timing stage buffers register clock pins over 60 ps at SS on either edge (65 ps, rising only, in release 1.0), for 57 ps at TT against sign-off's 60 ps.
 - Each level's views hold a scan DEF of every chain, and each timing model an early clock-to-output arc beside the late one. The DEF is read back against the netlist and the early arc against flat timing.
 
-The release 1.1 build, from an empty build folder at commit a681615 and resumed at 04451e9 (record "Release 1.1 build"), routed both levels with no violation and passed every check of ours on both: the views with their scan DEF and early arcs (19 of 19 read-back checks on each level), the scan shift simulation, the floorplan check (starting utilization 49.98%), the reset check, and the ECO check (1,559 banned instances replaced and none left, 1.03% of the others changed, the capacitance update alone -26.3 ps of setup at SS). `fpa` routed at 66,433 instances and 8,857.4 um2 of cells against 68,661 and 9,590.4 um2, and `fpa_eco` at 67,998 and 8,907.9 um2 against 69,958 and 9,638.8 um2. `signoff run signoff/fpa.toml --record` on it ended SIGNOFF FAIL, with 27 checks passed and `electrical` failed: 13 loads of one net over the 320 ps slew limit at FF, by up to 14 ps, a slew of the wire that the flow's repair did not split at that commit. Its other figures: setup +11.1 ps at SS, hold +17.7, +11.6 and +5.3 ps at SS, TT and FF, clock slew 46.0 ps at TT, port skew 52.6 ps at SS against 55.6 ps, IR drop 1.34% and 1.47%, and 90.99 mW at TT on `test=workload` against 91.75 mW. The ECO level's recorded run failed `electrical` too, on 24 pins at SS, and was stopped in its gate simulation. So release 1.1 is not made, and every figure in the table below is still release 1.0's.
+The release 1.1 build, from an empty build folder at commit a681615 and resumed at 04451e9 (record "Release 1.1 build"), routed both levels with no violation and passed every check of ours on both: the views with their scan DEF and early arcs (19 of 19 read-back checks on each level), the scan shift simulation, the floorplan check (starting utilization 49.98%), the reset check, and the ECO check (1,559 banned instances replaced and none left, 1.03% of the others changed, the capacitance update alone -26.3 ps of setup at SS). `fpa` routed at 66,433 instances and 8,857.4 um2 of cells against 68,661 and 9,590.4 um2, and `fpa_eco` at 67,998 and 8,907.9 um2 against 69,958 and 9,638.8 um2. `signoff run signoff/fpa.toml --record` on it ended SIGNOFF FAIL, with 27 checks passed and `electrical` failed: 13 loads of one net over the 320 ps slew limit at FF, by up to 14 ps, a slew of the wire that the flow's repair did not split at that commit. Its other figures: setup +11.1 ps at SS, hold +17.7, +11.6 and +5.3 ps at SS, TT and FF, clock slew 46.0 ps at TT, port skew 52.6 ps at SS against 55.6 ps, IR drop 1.34% and 1.47%, and 90.99 mW at TT on `test=workload` against 91.75 mW. The ECO level's recorded run failed `electrical` too, on 24 pins at SS, and was stopped in its gate simulation. That build is of the RTL before the two repairs and will not be released.
 
-The RTL was frozen at commit a4afbcb and has changed once since, for the failing bench run `test=stamp_wrap` (commit 8403545). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
+The rebuild of both levels from an empty build folder, at commit 752b8c4 with the route stage at 3ac53b3 (record "Release 1.1 rebuild"), has reached detailed routing of `fpa`. Its route stage first stopped at its gate with setup at -33.0 ps on the global routes, and now ends at -2.9 ps with threshold-voltage and pin swaps in its third repair round. So release 1.1 is not made, and every figure in the table below is still release 1.0's.
+
+The RTL was frozen at commit a4afbcb and has changed twice since, for the failing bench run `test=stamp_wrap` (commit 8403545) and for the two faults above (commit 752b8c4). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
 Closed at release 1.0:
 
@@ -33,7 +42,8 @@ Closed at release 1.0:
 Open:
 
 - release 1.0's starting utilization, 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending` at release 1.0). Main's floorplan starts at 49.98%, and the row is gone from `signoff/pending`.
-- release 1.1: `signoff` electrical on both levels of its build, where a few loads of long nets are over the slew limit (record "Release 1.1 build", section "What is left"). Commit 65d22cd splits such nets in the timing stage and the ECO stage, not yet built to sign-off. Both levels are to be rebuilt from the timing stage, which has rerun on the build (record "Release 1.1 build"), then `signoff --record` and `--release` run on both.
+- release 1.1: the rebuild of both levels with the two RTL repairs (record "Release 1.1 rebuild"), then `signoff --record` and `--release` on both. The first build's `signoff` electrical failure, a few loads of long nets over the slew limit (record "Release 1.1 build", section "What is left"), is answered by the load slew split of commit 65d22cd, which the rebuild carries and which has not yet been through sign-off.
+- The testbench applies no core reset shorter than 3 cycles, since its reset tracking expects `dir_ready` low once `rst_n` has risen, and the interface gives no minimum width for `rst_n` ("Verification plan", section "Not checked").
 
 ## Targets and results
 
