@@ -49,6 +49,11 @@ What the top must do:
 
 Open for `fpa` at release 1.0: the starting utilization (52.95% against 52%, listed in `signoff/pending` at that commit). The clock slew at TT is met with 1.2 ps to spare (58.8 ps against 60 ps), so the margin is thin.
 
+Known faults of release 1.0, in both levels, repaired in the RTL of release 1.1 ("Design review"):
+
+- A completion of a new use of a slot owner's ID, while the old slot still deactivates, clears the line's retry counter, so the next escalation by count on that line, or on a line that shares its counter, can be lost. The transaction that keeps losing then escalates again only after more NAKs.
+- A core reset just after the arbiter acknowledges a register access drops `reg_ack` while `reg_req` is still high. A master that holds `reg_req` after the acknowledge then sees a second acknowledge after the reset sweep, for an access performed again from whatever it then drives. A master that drops `reg_req` at the acknowledge is not affected.
+
 fpa_eco
 -------
 
