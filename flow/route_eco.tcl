@@ -29,7 +29,10 @@ set routed_hold_margin 5                  ;# ps, at SS and FF
 set routed_hold_setup_floor 30            ;# ps of setup at SS through a swapped cell
 set routed_setup_margin 10                ;# ps, at SS
 set routed_setup_hold_floor 7             ;# ps of hold at SS and FF through a swapped cell
-set routed_rounds 4
+# Each round swaps one cell a path, and on the rebuild with the RTL repairs the fourth round was
+# still mending (setup -23.7 ps after extraction, then 243, 193, 84 and 6 endpoints under the
+# margin, ending at -0.4 ps), so the rounds go on until one swaps nothing.
+set routed_rounds 10
 
 load_stage 5_route
 foreach corner {slow fast} {
