@@ -139,6 +139,57 @@ proc swap_on_paths {paths direction} {
 
 set swaps {}
 
+# CLOCK BRANCHES
+# The tree builder balances on the placement estimate, which reads a long branch to a leaf buffer
+# as fast. On the rebuild with the RTL repairs, the register tree's far leaves had 147 to 166 ps
+# of input slew at SS on the routed layout, against about 60 ps behind a short branch and 135 ps
+# for the next leaf, and the port registers of one of them (clkbuf_leaf_9_clk_regs, 50 um from
+# its parent) were clocked 70 ps after the port registers' mean at SS, against sign-off's 55.6 ps
+# of port skew. Such a leaf and the buffer that drives its branch take their faster twins, which
+# keeps every wire, before the hold and setup rounds judge the new clock arrivals.
+set clock_branch_limit 140                ;# ps at SS, rise or fall, at a clock buffer's input
+proc swap_clock_buffer {inst} {
+  global db swaps
+  if {[dict exists $swaps [$inst getName]]} {
+    return 0
+  }
+  set master [$inst getMaster]
+  set twin_name [vt_twin [$master getName] faster]
+  if {$twin_name eq ""} {
+    return 0
+  }
+  set twin [$db findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  if {[master_shape $twin] ne [master_shape $master]} {
+    error "Routed timing: $twin_name is not a twin of [$master getName] in outline and pins"
+  }
+  $inst swapMaster $twin
+  dict set swaps [$inst getName] [list [$master getName] $twin_name]
+  return 1
+}
+
+set branch_count 0
+foreach cell [get_cells -filter "ref_name=~BUF*"] {
+  set inst [sta::sta_to_db_inst $cell]
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+  if {[[$output getNet] getSigType] ne "CLOCK" || [[$input getNet] getBTerms] ne ""} continue
+  set vertex [lindex [[get_pins -of_objects $cell -filter "direction==input"] vertices] 0]
+  set slew [expr {max([sta::time_sta_ui [$vertex slew rise max]], [sta::time_sta_ui [$vertex slew fall max]])}]
+  if {$slew <= $clock_branch_limit} continue
+  set swapped [swap_clock_buffer $inst]
+  set parent [[$input getNet] getFirstOutput]
+  if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    incr swapped [swap_clock_buffer [$parent getInst]]
+  }
+  puts [format "Clock branch: %s at %.1f ps, %d buffers swapped" [$inst getName] $slew $swapped]
+  incr branch_count
+}
+puts "Clock branch: $branch_count slow branches"
+
 # HOLD
 for {set round 1} {$round <= $routed_rounds} {incr round} {
   set paths [miss_outputs min {slow fast} $routed_hold_margin]
