@@ -79,3 +79,69 @@ Stage times are each stage's own log. Setup is at SS, hold at SS and FF, each by
    * - global routing and three rounds of repair (3ac53b3)
      - 1,442 s
      - 66,160 cells, 8,856.8 um2, no overflow, setup -2.9 ps, hold +12.6 and +5.1 ps, 3.87% SLVT
+   * - the router's full passes
+     - 1,257 s
+     - 24,135 violations; extracted setup -3.0 ps, hold -3.9 and -18.3 ps
+   * - timing stage
+     - 313 s
+     - 218 cells changed: 24 buffers on 35 nets for slew, 13 clock buffers for register clock pins over 60 ps at SS, and 37 buffers for 149 loads on 37 nets within 15% of the 320 ps slew limit (the worst 554.9 ps on the unrepaired routes); setup +3.1 ps, hold +12.5 and +5.0 ps
+   * - the router's repair passes
+     - 5,896 s
+     - 22,007 violations, then 6,462, 223, 4 and 0
+   * - extraction
+     - 116 s
+     - 66,369 cells, 8,874.6 um2; setup -23.7 ps, hold -4.3 and -5.1 ps
+   * - routed timing stage, four rounds (3ac53b3)
+     - 200 s
+     - 14 hold swaps, then 243, 176, 84 and 6 setup swaps: setup -0.4 ps, hold +9.7 and +4.6 ps
+   * - routed timing stage, ten rounds (371b0fb)
+     - 228 s
+     - 529 swaps in all: setup +6.8 ps, hold +9.7 and +4.6 ps, 4.40% SLVT; no load over 320 ps at SS or FF, the worst 281.8 ps
+   * - routed timing stage with the clock branch swaps (db9bd38)
+     - 194 s
+     - 6 clock buffers on 4 branches, then 16 hold and 494 setup swaps, 516 in all: setup +6.8 ps, hold +9.7 and +4.0 ps, 4.41% SLVT
+   * - fill and streaming
+     - 217 s
+     - 66,369 instances, 8,874.6 um2 of cells, 4.41% SLVT
+
+The extraction's worst setup paths are again launched from the register tree into the find-oldest tree's first level (`u_age.update_select[1]_reg` to `u_age.g_tree_first[3].stamp[7]_reg`, -23.7 ps). The routed timing stage swaps one cell a path in each round, and its fourth round was still swapping when it stopped at -0.4 ps. Commit 371b0fb lets it run up to ten rounds. Rounds 5 to 10 each swapped one more cell, and the stage ended at +6.8 ps, under its own 10 ps margin on one endpoint.
+
+Port skew
+---------
+
+On the layout of commit 371b0fb, `signoff run signoff/fpa.toml --only timing,crossings,structure` (its own output folder) passed structure, crossings, parasitics, electrical, slack, corners, constrained, exceptions and sdc, and failed clocks::
+
+    fail port_skew/func/SS/core_clk: 0.069682 ns (at most 0.05555), u_age.g_head[8].current_reg/CLK at 0.4261, mean 0.3564; 2 of 319 port registers over
+    fail port_skew/func/TT/core_clk: 0.059181 ns (at most 0.05555), u_age.g_head[8].current_reg/CLK at 0.3173, mean 0.2582; 1 of 319 port registers over
+
+The late port registers are the find-oldest tree's `u_age.g_head[*].current_reg`, which hang on `clkbuf_leaf_9_clk_regs`, the leaf at the end of the long branch named above. On the routed extraction its input slew was 149.7 ps at SS. Three other leaves of the register tree stood at 143 to 166 ps, and every other clock buffer at 135 ps or less. In a copy of the routed timing stage's session, the faster twins of the four far leaf buffers brought `g_head[8].current_reg` from 453.1 to 439.2 ps at SS on the flow's clock, which alone would have left the port skew about 1 ps over. A buffer halfway along the branch was also weighed and not taken: on the routed wire it would save about as much delay as the buffer adds.
+
+Commit db9bd38 gives each clock buffer with over 140 ps of input slew at SS, and the buffer driving its branch, its faster twin in the routed timing stage, before the hold and setup rounds. It swapped 6 buffers on the 4 branches. Rerun from that stage, `signoff run signoff/fpa.toml --only timing` passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 371b0fb
+     - db9bd38
+   * - port skew at SS, TT, FF (at most 55.6 ps)
+     - 69.7, 59.2 ps (failed), FF not over
+     - 47.7, 45.0, 44.1 ps
+   * - clock slew at TT (at most 60 ps)
+     -
+     - 52.2 ps
+   * - setup at SS, hold
+     - +6.8 ps, +4.6 ps
+     - +6.8 ps, +4.6 ps
+   * - worst load slew (at most 320 ps)
+     - 281.8 ps at FF
+     - 281.8 ps at FF
+
+Views, the scan shift simulation, the floorplan check and the reset check ran on the layout of 371b0fb and passed: 19 views checks among them the scan DEF (9 chains, 9,438 flops), all nine chains shifting, 13 of 13 floorplan checks (starting utilization 50.12%, 66,369 instances, -1.7% from the routed plan, 4.40% SLVT), and the reset check. The layout of db9bd38 differs from it in six clock buffers' Vt and the timing swaps that followed, so these run again with the sign-off.
+
+What is left
+------------
+
+- `fpa`: views and our checks on the final layout, then `signoff run signoff/fpa.toml --record` (gate simulation and every other group), then `--release`. Only `timing`, `crossings` and `structure` have run on it.
+- `fpa_eco`: the kit update passed its check (76 s). The ECO netlist, the capacitance update and the ECO stage were started from this layout; the ECO's detailed route, its own stages after it, views, checks and sign-off are still to run.
+- The clock tree still balances on the placement estimate. The swaps above answer its far leaves after routing, within a margin of 7.9 ps of port skew at SS.

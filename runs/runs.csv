@@ -112,3 +112,8 @@ release-1.1-rebuild,2026-12-24,752b8c4,place,62187,8235.7,50.85,47.92,0.0304,0.0
 release-1.1-rebuild,2026-12-24,752b8c4,cts,65367,8761.6,53.37,50.26,0.0006,0.0,-0.0099,,
 release-1.1-rebuild,2026-12-24,752b8c4,global_route (stopped at the -20 ps gate),66160,8856.7,,,-0.0330,,0.0051,0,
 release-1.1-rebuild,2026-12-24,3ac53b3,global_route,66160,8856.8,53.82,50.69,-0.0029,-0.0029,0.0051,0,
+release-1.1-rebuild,2026-12-25,3ac53b3,route full pass (extracted),66160,8856.8,53.82,50.69,-0.0030,-0.0207,-0.0183,,24135
+release-1.1-rebuild,2026-12-25,3ac53b3,route repair (fifth repair pass),66369,8874.6,,,,,,,0
+release-1.1-rebuild,2026-12-25,3ac53b3,route_eco (four rounds),66369,8874.6,53.91,50.77,-0.0004,-0.0004,0.0046,,0
+release-1.1-rebuild,2026-12-25,371b0fb,route_eco (ten rounds; signoff clocks failed on port skew),66369,8874.6,53.91,50.77,0.0068,0.0,0.0046,,0
+release-1.1-rebuild,2026-12-25,db9bd38,final (signoff --only timing passed),66369,8874.6,53.91,50.77,0.0068,0.0,0.0046,,0
