@@ -143,5 +143,6 @@ What is left
 ------------
 
 - `fpa`: views and our checks on the final layout, then `signoff run signoff/fpa.toml --record` (gate simulation and every other group), then `--release`. Only `timing`, `crossings` and `structure` have run on it.
-- `fpa_eco`: the kit update passed its check (76 s). The ECO netlist, the capacitance update and the ECO stage were started from this layout; the ECO's detailed route, its own stages after it, views, checks and sign-off are still to run.
+- `fpa_eco`: the kit update passed its check (76 s). From the final `fpa` layout of db9bd38, the ECO netlist (12 s), the capacitance update (198 s) and the ECO stage (285 s) ran. The capacitance update alone took setup at SS from +6.8 ps to -25.9 ps and hold at FF from +4.0 to +3.6 ps. The ECO replaced 1,624 banned instances, added 28 cells and resized 518 (0.82% changed), for setup +16.6 ps and hold +9.0 and +5.1 ps on its global routes. Its detailed route, the stages after it, views, checks and sign-off are still to run.
+- CI on a clean checkout of db9bd38 passed (function checks 617 s, the flow through placement 766 s).
 - The clock tree still balances on the placement estimate. The swaps above answer its far leaves after routing, within a margin of 7.9 ps of port skew at SS.
