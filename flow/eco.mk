@@ -52,7 +52,7 @@ $(ECO_DIR)/reports/capacitance.figures: $(ECO_DIR)/capacitance.inputs
 	$(call eco_stage,$(OPENROAD) flow/eco_capacitance.tcl,capacitance)
 
 # REPLACEMENT, REPAIR AND INCREMENTAL ROUTE
-eco: $(ECO_DIR)/5_route_eco.odb
+eco: $(ECO_DIR)/5_route_setup.odb
 
 # Repair reads the capacitance stage's extraction of the frozen layout with the updated rules.
 $(ECO_DIR)/eco.inputs: $(FLOW_DIR)/final.gds $(KIT_DIR)/update.done $(ECO_DIR)/reports/capacitance.figures FORCE
@@ -90,14 +90,23 @@ $(ECO_DIR)/5_route_eco.odb: $(ECO_DIR)/route_eco.inputs
 	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl,route_extract)
 	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/route_eco.tcl,route_eco)
 
+# ROUTED SETUP
+# The ECO's own last setup repair (flow/eco_route_setup.tcl): up to ten failing paths to each
+# endpoint, the launching register included, take faster twins, so again no wire changes.
+$(ECO_DIR)/route_setup.inputs: $(ECO_DIR)/5_route_eco.odb FORCE
+	$(call stamp,$< flow/eco_route_setup.tcl $(ECO_COMMON) $(KIT_DIR)/asap7/manifest.txt)
+
+$(ECO_DIR)/5_route_setup.odb: $(ECO_DIR)/route_setup.inputs
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_route_setup.tcl,route_setup)
+
 # FILL AND FINAL VIEWS
 eco-finish: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/finish.inputs: $(ECO_DIR)/5_route_eco.odb FORCE
+$(ECO_DIR)/finish.inputs: $(ECO_DIR)/5_route_setup.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(ECO_COMMON))
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/finish.inputs
-	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) TECH_DIR=$(KIT_DIR)/tech FINISH_STAGE=5_route_eco $(OPENROAD) flow/finish.tcl,finish)
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) TECH_DIR=$(KIT_DIR)/tech FINISH_STAGE=5_route_setup $(OPENROAD) flow/finish.tcl,finish)
 
 # ECO CHECK
 # The ECO stages write the replacement list and the slacks of the capacitance update alone into
