@@ -2,7 +2,8 @@
 KIT_DIR := build/kit_update
 ECO_LOG_DIR := $(ECO_DIR)/logs
 ECO_HOME := $(KIT_DIR)/flow_home
-ECO_COMMON := $(FLOW_COMMON) flow/after_place.tcl flow/fpa/clock.tcl flow/fpa/eco.tcl flow/eco_common.tcl $(SDC) flow/routed_edit.tcl flow/drt_steps.tcl
+ECO_COMMON := $(FLOW_COMMON) flow/after_place.tcl flow/fpa/clock.tcl flow/fpa/eco.tcl flow/eco_common.tcl $(SDC) flow/routed_edit.tcl flow/drt_steps.tcl \
+  flow/route_layers.tcl
 
 .PHONY: kit-update check-kit-update eco-netlist eco-capacitance eco eco-finish eco-views check-eco-scan
 

@@ -7,6 +7,7 @@ source flow/fpa/eco.tcl
 source flow/eco_common.tcl
 source flow/routed_edit.tcl
 source flow/drt_steps.tcl
+source flow/route_layers.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
 
@@ -44,12 +45,7 @@ global_connect
 legalize_changed_cells $frozen
 
 # TIMING WITH THE UPDATED KIT
-set_routing_layers -signal $signal_layers -clock $clock_layers
-# The same adjustments as the frozen block's global routing, so that rerouted nets keep off
-# the crowded M2 and M3 as the rest do.
-foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/eco_global_route.congestion
 
 # PARASITICS OF THE CHANGED NETS

@@ -1,6 +1,7 @@
 source flow/fpa/setup.tcl
 source flow/common.tcl
 source flow/fpa/eco.tcl
+source flow/route_layers.tcl
 set_thread_count $::env(THREADS)
 set flow_dir $eco_dir
 set tech_dir $kit_tech_dir
@@ -21,9 +22,6 @@ foreach name [split [string trim [read $handle]] "\n"] {
   }
 }
 close $handle
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing -spef_file $flow_dir/eco_estimate.spef

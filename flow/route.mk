@@ -39,7 +39,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.inputs
 global-route: $(FLOW_DIR)/5_global_route.odb
 
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl $(ROUTE_COMMON))
+	$(call stamp,$< flow/route.tcl flow/route_layers.tcl $(ROUTE_COMMON))
 
 $(FLOW_DIR)/5_global_route.odb: $(FLOW_DIR)/route.inputs
 	$(call route_stage,flow/route.tcl,route)
@@ -55,7 +55,7 @@ $(FLOW_DIR)/5_route_draft.odb: $(FLOW_DIR)/detail_route.inputs
 # Timing repair on the extracted full passes: sizing, slew buffers and hold delay cells, whose
 # nets lose their wires for the repair passes to route.
 $(FLOW_DIR)/route_timing.inputs: $(FLOW_DIR)/5_route_draft.odb FORCE
-	$(call stamp,$< flow/route_timing.tcl flow/extract.tcl flow/routed_edit.tcl $(ROUTE_COMMON))
+	$(call stamp,$< flow/route_timing.tcl flow/extract.tcl flow/routed_edit.tcl flow/route_layers.tcl $(ROUTE_COMMON))
 
 $(FLOW_DIR)/5_route_timed.odb: $(FLOW_DIR)/route_timing.inputs
 	$(call route_stage,flow/route_timing.tcl,route_timing)

@@ -4,6 +4,7 @@ if {[info exists ::env(THREADS)]} {set thread_count $::env(THREADS)}
 source flow/common.tcl
 source flow/after_place.tcl
 source flow/fpa/clock.tcl
+source flow/route_layers.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
 load_stage 4_cts
@@ -12,14 +13,7 @@ file mkdir $flow_dir/reports
 # GLOBAL ROUTE
 # Global routing stops with GRT-0116 on any overflow, so detailed routing never starts on a
 # congested database.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-# M2 and M3 carry the cells' pin access. With 0.25 on every layer, global routing left 50% of M2
-# and 41% of M3 in use and almost nothing of M5 to M7, and detailed routing's first pass took
-# 85 minutes and left 24,679 violations, mostly on M2 and M3. Holding the lower layers back cut
-# the M2 demand by 42% with no overflow (record "Global routing with the lower layers held back").
-foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/5_global_route.congestion -verbose
 estimate_parasitics -global_routing
 report_figures 5_global_route_unrepaired

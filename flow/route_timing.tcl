@@ -5,6 +5,7 @@ source flow/common.tcl
 source flow/after_place.tcl
 source flow/fpa/clock.tcl
 source flow/routed_edit.tcl
+source flow/route_layers.tcl
 set_thread_count $thread_count
 set ::clock_tree_built 1
 file mkdir $flow_dir/reports
@@ -42,10 +43,7 @@ set block [ord::get_db_block]
 set routed [record_placement]
 
 # Guides for every net, and the incremental state that marks the nets the repair touches
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers
 global_route -congestion_iterations 50
 global_route -start_incremental
 
