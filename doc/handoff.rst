@@ -44,6 +44,7 @@ What the top must do:
 - Monitor keep-out. x 44.456 to 80.020 um and y 36.680 to 70.025 um in the block's coordinates, with no M1 to M3 shape inside and no cell within 2 um of it.
 - Regfiles. They have a typical Liberty view only, so their read paths, their hold, their power and the IR drop are estimates.
 - Models. They carry no on-chip variation, so a top that times them must add the derates or time the block flat. The release models have one clock-to-output arc each, the latest, so a top that times hold on them must also keep hold margin at the receivers of the block's outputs (up to 40.9 ps at SS). Models written since release 1.0 carry an early arc for hold.
+- Hold inside the block. `fpa` keeps 5.0 ps of hold at FF. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone (`signoff`'s guide to closing), so a top that times `fpa` flat may find hold misses of up to about 1 ps inside it. This has not been measured on `fpa` at a top.
 
 `signoff run signoff/fpa.toml --record` and then `signoff run signoff/fpa.toml --release` on the release build each ended SIGNOFF PASS, with 28 and 29 checks (record "Release build").
 

@@ -139,10 +139,84 @@ Commit db9bd38 gives each clock buffer with over 140 ps of input slew at SS, and
 
 Views, the scan shift simulation, the floorplan check and the reset check ran on the layout of 371b0fb and passed: 19 views checks among them the scan DEF (9 chains, 9,438 flops), all nine chains shifting, 13 of 13 floorplan checks (starting utilization 50.12%, 66,369 instances, -1.7% from the routed plan, 4.40% SLVT), and the reset check. The layout of db9bd38 differs from it in six clock buffers' Vt and the timing swaps that followed, so these run again with the sign-off.
 
+Checks, sign-off and the ECO's route on the first machine
+--------------------------------------------------------
+
+A clean clone of commit 0f9a211 (the ECO stage below; no stage of `fpa` changed after db9bd38) ran `make signoff RECORD=--record` on the build of db9bd38. Its step summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Exit status, time
+   * - `fpa` layout, the kit update's check
+     - 0 in 1 s, 0 in 44 s
+   * - `fpa` views, with their read-back checks
+     - 0 in 1,301 s
+   * - `fpa` scan shift simulation and its self-test
+     - 0 in 311 s
+   * - `fpa` floorplan check on the routed layout
+     - 0 in 77 s
+   * - `fpa` reset check
+     - 0 in 28 s
+
+`signoff run signoff/fpa.toml --record` had passed size, structure, placement, crossings, design, grid, equiv, lvs, parasitics, electrical (13 of 13), corners, slack (36 of 36), power, bench, coverage, ir, exceptions, constrained, clocks, sdc, routing, macros, drc, rtl and mutants (3,399 s), with lock, frozen, rebuilt and antenna not applicable (lock since the clone had no locked limits beside it), and its gate simulation was still running `test=stamp_wrap` when the machine stopped. It gave no verdict and recorded nothing.
+
+On the ECO level, the detailed route of the ECO's global routes took 5,437 s and left no violation. The routed timing stage, which the ECO level shares with `fpa`, then left setup at SS at -8.2 ps on one endpoint, the enable of the clock gate `u_age.g_head[15].u_gate.u_icg`. Every cell on that path was SLVT except an `INVx1` of the ECO's, whose SLVT twin the kit update bans, and that stage does not swap a path's launching register (`u_age.b_core[3]_reg`). Commit 0f9a211 gives the ECO level a routed setup stage of its own after it: up to ten failing paths to each endpoint under a 10 ps margin, where the first cell from the endpoint back, the launching register included, that has a faster twin in the updated kit and keeps 7 ps of hold at SS and FF takes it, for up to ten rounds. On that build it swapped 22 cells in about two minutes: setup +3.4 ps at SS, hold +6.1 and +5.1 ps at SS and FF. Its views, checks and sign-off had started when the machine stopped.
+
+That machine stopped at about 06:15 on 2026-12-25, and its build folder did not survive, so no layout of this rebuild remains. The figures in this section are from its logs as read before it stopped.
+
+The rebuild on a new machine
+----------------------------
+
+A clean clone of commit 0f9a211 started `make signoff RECORD=--record` from an empty build folder on a new machine of the same kind (15 cores, 48 GB), with the same thread counts. Synthesis to the clock tree gave the figures of the first machine to the last digit: 8,235.7 um2 and setup +30.4 ps after placement, and 65,367 cells, 8,761.6 um2, setup +0.6 ps and hold +6.5 and -9.9 ps after the clock tree (synthesis 74 s, global placement 521 s, placement 119 s, scan 92 s, clock tree 307 s). The route stage did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage, at SS (hold at SS and FF)
+     - Setup
+     - Hold
+   * - global routes before repair
+     - -222.2 ps
+     - -90.1 and -116.0 ps
+   * - first round, after its reroute
+     - -463.6 ps
+     - -217.0 and -196.1 ps
+   * - second round, setup repair before its reroute
+     - -120.2 ps
+     -
+   * - third round, at its start
+     - -216.3 ps
+     -
+
+The build was stopped there, since the third round's swaps could not reach the stage's gate of -20 ps. A copy of the first round, run alone on the saved clock tree database, gave the same figures. In it the clock net `clknet_1_0_0_clk_regs`, which feeds `clkbuf_2_1__f_clk_regs` and the five regfile clock buffers, read 31.8 fF after legalization and 66.7 fF after the incremental reroute, though none of its pins had moved. The stage through that net to `clkbuf_2_1__f_clk_regs` went from 54.3 to 233.2 ps at SS on the capturing edge (264.7 ps on the launching edge), and the clock of `u_age.g_head[10].current_reg` from 408.1 to 619.8 ps. The congestion report of that reroute lists overflow of one track in horizontal global-routing cells at x 41 to 53 um and y 72 to 89 um, north of the monitor keep-out among the age tracker's head registers, which is where that net runs. Clock nets routed on M5 to M7 had M6 as their only horizontal layer.
+
+Two changes were tried on the same clock tree database, each through the route stage's three rounds and its gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Before repair
+     - After rounds 1, 2, 3 (setup at SS)
+     - Hold after round 3
+   * - a full global route after each round's incremental one
+     - -222.2 ps
+     - -202.1, -65.4, -169.0 ps
+     - -3.1 and -15.2 ps
+   * - clock nets on M4 to M7
+     - -173.1 ps, hold -9.0 and -21.6 ps
+     - -31.2, +9.8, +10.1 ps
+     - +6.7 and +5.1 ps
+
+The full reroute lengthened other nets in the same way: its worst path ran through an `INVx1` driving 39.1 fF at 623.9 ps of slew. It was not taken. Commit 739fd24 routes clock nets on M4 to M7 in every global route from the route stage on, both levels' (`flow/route_layers.tcl`); the clock tree stage still estimates its wires on M5. The build resumed from the clock tree database at that commit, and its route stage took 697 s and gave the trial's figures: 65,746 cells, 8,804.7 um2, no overflow, setup +10.1 ps, hold +6.7 and +5.1 ps, 1.82% SLVT.
+
+CI on a clean checkout of 0f9a211 passed on the new machine in 34 minutes (function checks 425 s, the flow through placement 781 s).
+
 What is left
 ------------
 
-- `fpa`: views and our checks on the final layout, then `signoff run signoff/fpa.toml --record` (gate simulation and every other group), then `--release`. Only `timing`, `crossings` and `structure` have run on it.
-- `fpa_eco`: the kit update passed its check (76 s). From the final `fpa` layout of db9bd38, the ECO netlist (12 s), the capacitance update (198 s) and the ECO stage (285 s) ran. The capacitance update alone took setup at SS from +6.8 ps to -25.9 ps and hold at FF from +4.0 to +3.6 ps. The ECO replaced 1,624 banned instances, added 28 cells and resized 518 (0.82% changed), for setup +16.6 ps and hold +9.0 and +5.1 ps on its global routes. Its detailed route, the stages after it, views, checks and sign-off are still to run.
-- CI on a clean checkout of db9bd38 passed (function checks 617 s, the flow through placement 766 s).
-- The clock tree still balances on the placement estimate. The swaps above answer its far leaves after routing, within a margin of 7.9 ps of port skew at SS.
+- `fpa`: the stages after the route stage at commit 739fd24 (detailed routing was running), then its views, our checks, `signoff run signoff/fpa.toml --record` and `--release`.
+- `fpa_eco`: every stage from the kit update on the new `fpa` layout, its views, checks, `signoff --record` and `--release`.
+- The clock tree still balances on the placement estimate. The routed timing stage's clock buffer swaps answer its far leaves after routing.

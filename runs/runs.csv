@@ -117,3 +117,5 @@ release-1.1-rebuild,2026-12-25,3ac53b3,route repair (fifth repair pass),66369,88
 release-1.1-rebuild,2026-12-25,3ac53b3,route_eco (four rounds),66369,8874.6,53.91,50.77,-0.0004,-0.0004,0.0046,,0
 release-1.1-rebuild,2026-12-25,371b0fb,route_eco (ten rounds; signoff clocks failed on port skew),66369,8874.6,53.91,50.77,0.0068,0.0,0.0046,,0
 release-1.1-rebuild,2026-12-25,db9bd38,final (signoff --only timing passed),66369,8874.6,53.91,50.77,0.0068,0.0,0.0046,,0
+release-1.1-rebuild,2026-12-25,0f9a211,route round 1 (new machine; stopped in round 3 at -216.3 ps),65863,8826.3,53.68,50.55,-0.4636,-284.0097,-0.2170,,
+release-1.1-rebuild,2026-12-25,739fd24,route (clock nets on M4 to M7),65746,8804.7,53.58,50.46,0.0101,0.0,0.0051,0,
