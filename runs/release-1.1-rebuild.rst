@@ -214,9 +214,36 @@ The full reroute lengthened other nets in the same way: its worst path ran throu
 
 CI on a clean checkout of 0f9a211 passed on the new machine in 34 minutes (function checks 425 s, the flow through placement 781 s).
 
+The stages after it, on the new machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (739fd24)
+     - Time
+     - Result
+   * - the router's full passes
+     - 1,205 s
+     - 24,151 violations
+   * - timing stage
+     - 264 s
+     - 157 cells changed: 18 buffers for slew, 39 hold delay cells, 1 clock buffer for 18 sinks of `clknet_leaf_7_clk_regs`, and 17 buffers for 104 loads on 17 nets within 15% of the slew limit (322.4 ps at worst); setup -6.9 ps, hold -10.5 and -6.7 ps on the draft extraction with 357 nets unrouted
+   * - the router's repair passes
+     - 5,755 s
+     - 21,002 violations, then 6,393, 262, 9, 1, 1 and 0
+   * - extraction
+     - 122 s
+     - 65,821 cells, 8,812.0 um2; setup -82.5 ps, hold -23.0 and -14.9 ps
+   * - routed timing stage
+     - 211 s
+     - 12 hold swaps, then 622 setup swaps in eight rounds, the last swapping none: setup -54.3 ps, hold +2.9 and -5.9 ps, 2.54% SLVT; one net over the 320 ps slew limit at 443.1 ps, `net9535` with 57 loads
+
+So `fpa` at 739fd24 routed with no violation but did not close. The extraction's worst paths run from `u_age.b_core[0]_reg` to the enables of the head clock gates `u_age.g_head[*].u_gate.u_icg` (-82.5 ps): on them `place9536`, a `BUFx8` that drives 82 loads and 63.8 fF, reaches one of them, an `AO22x1`, 223.4 ps later through the routed wire. The timing stage's estimate had put that net under the slew limit, and the routed net is far longer than its estimate. This was read on the saved reports and was not followed further. The fill and streaming stage then ran (212 s), and the build stopped there.
+
 What is left
 ------------
 
-- `fpa`: the stages after the route stage at commit 739fd24 (detailed routing was running), then its views, our checks, `signoff run signoff/fpa.toml --record` and `--release`.
-- `fpa_eco`: every stage from the kit update on the new `fpa` layout, its views, checks, `signoff --record` and `--release`.
+- `fpa`: a closed layout. The route at 739fd24 ends at setup -54.3 ps and FF hold -5.9 ps after the routed timing stage, with one net over the slew limit; the first thing to look at is the long high-fanout nets on the paths to the age tracker's head clock gate enables, such as the net of `place9536`. Then its views, our checks, `signoff run signoff/fpa.toml --record` and `--release`.
+- `fpa_eco`: every stage from the kit update on a closed `fpa` layout, its views, checks, `signoff --record` and `--release`.
 - The clock tree still balances on the placement estimate. The routed timing stage's clock buffer swaps answer its far leaves after routing.
+- CI on a clean checkout of 6881c1a passed in 28 minutes (function checks 583 s, the flow through placement 762 s).

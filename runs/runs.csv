@@ -119,3 +119,5 @@ release-1.1-rebuild,2026-12-25,371b0fb,route_eco (ten rounds; signoff clocks fai
 release-1.1-rebuild,2026-12-25,db9bd38,final (signoff --only timing passed),66369,8874.6,53.91,50.77,0.0068,0.0,0.0046,,0
 release-1.1-rebuild,2026-12-25,0f9a211,route round 1 (new machine; stopped in round 3 at -216.3 ps),65863,8826.3,53.68,50.55,-0.4636,-284.0097,-0.2170,,
 release-1.1-rebuild,2026-12-25,739fd24,route (clock nets on M4 to M7),65746,8804.7,53.58,50.46,0.0101,0.0,0.0051,0,
+release-1.1-rebuild,2026-12-25,739fd24,route repair (extracted),65821,8812.0,53.61,50.49,-0.0825,-5.2061,-0.0230,,0
+release-1.1-rebuild,2026-12-25,739fd24,route_eco (eight rounds; not closed),65821,8812.0,53.61,50.49,-0.0543,-2.3321,-0.0059,,0

@@ -29,7 +29,7 @@ The release 1.1 build, from an empty build folder at commit a681615 and resumed 
 
 The rebuild of both levels from an empty build folder, at commit 752b8c4 with the later stages at the commits that changed them (record "Release 1.1 rebuild"), routed `fpa` with no violation, and on its final layout (commit db9bd38) `signoff run signoff/fpa.toml --only timing` passed, with setup +6.8 ps at SS, hold +4.6 ps, port skew 47.7 ps at SS against 55.6 ps and clock slew 52.2 ps at TT. Its views, scan shift simulation, floorplan check and reset check passed, and its recorded sign-off run had passed every group but the gate simulation, which was still running. The ECO level's route ended with no violation, and its own routed setup stage (commit 0f9a211) brought setup at SS from -8.2 ps to +3.4 ps. The machine then stopped, and that build did not survive it.
 
-On a new machine, the same commit rebuilt `fpa` to the clock tree with the same figures, but the route stage's global router went another way, and the stage ended 216 ps short of setup at its third round. The reroute after the first round had doubled the wire of a clock net north of the monitor keep-out, where clock nets had one horizontal layer. Since commit 739fd24 clock nets route on M4 to M7, and on the same clock tree the route stage then ended at setup +10.1 ps and hold +6.7 and +5.1 ps. The rebuild resumed from there. No layout of release 1.1 is signed off, so release 1.1 is not made, and every figure in the table below is still release 1.0's.
+On a new machine, the same commit rebuilt `fpa` to the clock tree with the same figures, but the route stage's global router went another way, and the stage ended 216 ps short of setup at its third round. The reroute after the first round had doubled the wire of a clock net north of the monitor keep-out, where clock nets had one horizontal layer. Since commit 739fd24 clock nets route on M4 to M7, and on the same clock tree the route stage then ended at setup +10.1 ps and hold +6.7 and +5.1 ps. From there `fpa` routed with no violation but did not close: after the routed timing stage, setup at SS is -54.3 ps, hold at FF -5.9 ps, and one net with 57 loads is at 443.1 ps against the 320 ps slew limit. The worst paths reach the age tracker's head clock gate enables through a buffer that drives 82 loads over a long routed wire. No layout of release 1.1 is signed off, so release 1.1 is not made, and every figure in the table below is still release 1.0's.
 
 The RTL was frozen at commit a4afbcb and has changed twice since, for the failing bench run `test=stamp_wrap` (commit 8403545) and for the two faults above (commit 752b8c4). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
@@ -44,7 +44,7 @@ Closed at release 1.0:
 Open:
 
 - release 1.0's starting utilization, 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending` at release 1.0). Main's floorplan starts at 49.98%, and the row is gone from `signoff/pending`.
-- release 1.1: the rebuild of both levels with the two RTL repairs, at commit 739fd24 (record "Release 1.1 rebuild", section "What is left"): `fpa`'s route and the stages after it, its views, our checks and `signoff --record`; the ECO level's stages, views, checks and `signoff --record`; then `--release` on both. The first build's `signoff` electrical failure, a few loads of long nets over the slew limit (record "Release 1.1 build", section "What is left"), is answered by the load slew split of commit 65d22cd, which the rebuild carries and which has not been through a whole sign-off run.
+- release 1.1: the rebuild of both levels with the two RTL repairs (record "Release 1.1 rebuild", section "What is left"): a closed `fpa` layout (at commit 739fd24 setup misses by 54.3 ps and FF hold by 5.9 ps after routing), its views, our checks and `signoff --record`; the ECO level's stages, views, checks and `signoff --record`; then `--release` on both. The first build's `signoff` electrical failure, a few loads of long nets over the slew limit (record "Release 1.1 build", section "What is left"), is answered by the load slew split of commit 65d22cd, which the rebuild carries and which has not been through a whole sign-off run.
 - Hold at a top. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone (`signoff`'s guide to closing), and `fpa` keeps 5.0 ps at FF (release 1.0), so a top that times it flat may find hold misses of up to about 1 ps inside it ("Hand-off note").
 - A stage's result can differ between two machines of the same kind from the same database: the route stage did at commit 0f9a211 (record "Release 1.1 rebuild", section "The rebuild on a new machine"). A build's figures hold for the machine it ran on.
 - The testbench applies no core reset shorter than 3 cycles, since its reset tracking expects `dir_ready` low once `rst_n` has risen, and the interface gives no minimum width for `rst_n` ("Verification plan", section "Not checked").
