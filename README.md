@@ -6,7 +6,7 @@
 
 ## Status
 
-Both levels are signed off and released. Release 1.0 is commit 6156e15: its checkout rebuilds the release build, which was made from an empty build folder on this machine with `fpa`'s stages at commit 2e5877d and `fpa_eco`'s at addb537 (record "Release build"). No file that a stage reads has changed between those commits and 6156e15. `make signoff RECORD=--record` on the build ended with every step passing, and `signoff --release` then passed on both levels. Every figure below comes from that build.
+Both levels are signed off and released. Release 1.0 is commit 6156e15: its checkout rebuilds the release build, which was made from an empty build folder on an earlier machine of the same kind with `fpa`'s stages at commit 2e5877d and `fpa_eco`'s at addb537 (record "Release build"). No file that a stage reads has changed between those commits and 6156e15. `make signoff RECORD=--record` on the build ended with every step passing, and `signoff --release` then passed on both levels. Every figure below comes from that build.
 
 - `fpa` (installed kit): `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (its 14 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
 - `fpa_eco` (updated kit): `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks. The ECO replaced all 1,238 banned instances and changed 0.87% of the others, counting the routed timing stage's swaps. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. Its route, a stage of its own from the ECO's global route, ended with no violation. `signoff run signoff/fpa_eco.toml --release` on the same build then ended SIGNOFF PASS with 30 checks, the record check among them (its 15 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and our ECO check, the floorplan check and the scan shift simulation passed.
@@ -29,7 +29,7 @@ The release 1.1 build, from an empty build folder at commit a681615 and resumed 
 
 The rebuild of both levels from an empty build folder, at commit 752b8c4 with the later stages at the commits that changed them (record "Release 1.1 rebuild"), routed `fpa` with no violation, and on its final layout (commit db9bd38) `signoff run signoff/fpa.toml --only timing` passed, with setup +6.8 ps at SS, hold +4.6 ps, port skew 47.7 ps at SS against 55.6 ps and clock slew 52.2 ps at TT. Its views, scan shift simulation, floorplan check and reset check passed, and its recorded sign-off run had passed every group but the gate simulation, which was still running. The ECO level's route ended with no violation, and its own routed setup stage (commit 0f9a211) brought setup at SS from -8.2 ps to +3.4 ps. The machine then stopped, and that build did not survive it.
 
-On a new machine, the same commit rebuilt `fpa` to the clock tree with the same figures, but the route stage's global router went another way, and the stage ended 216 ps short of setup at its third round. The reroute after the first round had doubled the wire of a clock net north of the monitor keep-out, where clock nets had one horizontal layer. Since commit 739fd24 clock nets route on M4 to M7, and on the same clock tree the route stage then ended at setup +10.1 ps and hold +6.7 and +5.1 ps. From there `fpa` routed with no violation but did not close: after the routed timing stage, setup at SS is -54.3 ps, hold at FF -5.9 ps, and one net with 57 loads is at 443.1 ps against the 320 ps slew limit. The worst paths reach the age tracker's head clock gate enables through a buffer that drives 82 loads over a long routed wire. No layout of release 1.1 is signed off, so release 1.1 is not made, and every figure in the table below is still release 1.0's.
+On a new machine, a build of commit 0f9a211 from an empty build folder reached the clock tree with the same figures, but the route stage's global router went another way, and the stage ended 216 ps short of setup at its third round. The reroute after the first round had doubled the wire of a clock net north of the monitor keep-out, where clock nets had one horizontal layer. Since commit 739fd24 clock nets route on M4 to M7, and on the same clock tree the route stage then ended at setup +10.1 ps and hold +6.7 and +5.1 ps. From there `fpa` routed with no violation but did not close: after the routed timing stage, setup at SS is -54.3 ps, hold at FF -5.9 ps, and one net with 57 loads is at 443.1 ps against the 320 ps slew limit. The worst paths reach the age tracker's head clock gate enables through a buffer that drives 82 loads over a long routed wire. No layout of release 1.1 is signed off, so release 1.1 is not made, and every figure in the table below is still release 1.0's.
 
 The RTL was frozen at commit a4afbcb and has changed twice since, for the failing bench run `test=stamp_wrap` (commit 8403545) and for the two faults above (commit 752b8c4). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
