@@ -400,21 +400,21 @@ The interface leaves the timing of these steps free. The design takes them at th
    * - Step
      - Cycle
    * - slot freed after its last deactivation acknowledgment
-     - a+3
+     - a+2 (free from a+3)
    * - priority escalation takes a free slot
      - the first cycle after its load in which its line has no slot and a slot is free
    * - wait-queue head allocates or drops its entry
-     - k+4 for a count escalation decided in k that enters an empty queue, 3 or 4 cycles after the entry ahead of it leaves, or the cycle a slot is freed when it waits for one
+     - k+4 for a count escalation decided in k that enters an empty queue, 3 or 4 cycles after the entry ahead of it leaves, or the cycle after a slot is freed when it waits for one
    * - waiting flit offered
      - 2 cycles after the flit is owed or after the previous transfer
    * - drain's first table read
-     - k+8 for a slot allocated in k when no drain is busy, otherwise r+5 after the drain before it
+     - k+8 for a slot allocated in k when no drain is busy, otherwise r+5 after the drain before it, or 3 cycles after the decision cycle of a completion that frees the slot next in order before its first read, if that is later
    * - next read of a walk
      - the cycle after the previous read is transferred, and read 0 of the next walk in r+3
 
 A drain response presented in cycle r is taken in cycle r+1, and is not logged if the owner's completion is decided in r+1 or earlier. The last response of a clean walk ends the drain in r+3, and DRAINS counts it if the completion is decided in r+3 or later.
 
-Phases. Every slot has a phase bit. The reset deactivation of every slot carries phase 0. Each later broadcast of a slot carries the inverse of that slot's previous phase, so an activation after reset carries 1 and its deactivation 0. An acknowledgment counts when its slot is collecting and its phase equals the broadcast's phase, and it arrives in a cycle after the flit's transfer. Any other acknowledgment is stale: it is counted and dropped. A second acknowledgment from one core for one broadcast is absorbed.
+Phases. Every slot has a phase bit. The reset deactivation of every slot carries phase 0. Each later broadcast of a slot carries the inverse of that slot's previous phase, so an activation after reset carries 1 and its deactivation 0. An acknowledgment counts when its slot is collecting and its phase equals the broadcast's phase, and it arrives in a cycle after the flit's transfer. Any other acknowledgment is stale: it is counted and dropped. A second acknowledgment from one core for one broadcast is absorbed. A collection stays open in the cycle after its last acknowledgment, so an acknowledgment of the broadcast in that cycle is absorbed.
 
 The network must deliver a slot's broadcasts to each core in order, and each core acknowledges each broadcast once. An acknowledgment still in flight from before a core reset can be taken for the reset deactivation's (phase 0) or for the slot's first activation after the reset (phase 1). The core then still holds the flit of that broadcast and takes it before any later flit of the slot, so no request stays in effect and no core misses an activation. Its own acknowledgment of that broadcast is absorbed if the collection is still open, and is stale otherwise.
 
