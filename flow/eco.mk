@@ -77,6 +77,25 @@ $(ECO_DIR)/rebase.inputs: $(ECO_DIR)/5_eco.def FORCE
 $(ECO_DIR)/5_route.odb: $(ECO_DIR)/rebase.inputs
 	$(call eco_stage,FLOW_HOME=$(ECO_HOME) $(OPENROAD) flow/eco_rebase.tcl,rebase)
 
+# LONG WIRES
+# The frozen level's long-wire stages (flow/route_split.tcl, flow/route_split_route.tcl) on the
+# ECO's routed layout, which the ECO route routed again from its guides: a net whose wire delay to
+# a load is over the limit on a failing setup path has its loads split into clusters behind
+# buffers, and a hold miss takes a delay cell, and the nets of the new cells are routed
+# incrementally. With nothing to mend, the routed database passes on unchanged.
+$(ECO_DIR)/route_split.inputs: $(ECO_DIR)/5_route.odb FORCE
+	$(call stamp,$< flow/route_split.tcl flow/extract.tcl $(ECO_COMMON) $(KIT_DIR)/asap7/manifest.txt)
+
+$(ECO_DIR)/5_route_split.odb: $(ECO_DIR)/route_split.inputs
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl,route_extract)
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/route_split.tcl,route_split)
+
+$(ECO_DIR)/route_split_route.inputs: $(ECO_DIR)/5_route_split.odb FORCE
+	$(call stamp,$< flow/route_split_route.tcl $(ECO_COMMON) $(KIT_DIR)/asap7/manifest.txt)
+
+$(ECO_DIR)/5_route_split_routed.odb: $(ECO_DIR)/route_split_route.inputs
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/route_split_route.tcl,route_split_route)
+
 # ROUTED HOLD
 # The frozen level's routed-hold stage (flow/extract.tcl, then flow/route_eco.tcl) on the ECO's
 # routed layout: the last hold misses get a cell's slower twin of the same outline and pins, and
@@ -84,12 +103,12 @@ $(ECO_DIR)/5_route.odb: $(ECO_DIR)/rebase.inputs
 # Their cell timing comes from the installed kit's run-time Liberty, which the update only
 # shortens by the banned cells, so every cell of the ECO times the same; a banned twin is not in
 # the updated LEF, and route_eco.tcl stops on a twin that it cannot find.
-$(ECO_DIR)/route_eco.inputs: $(ECO_DIR)/5_route.odb FORCE
+$(ECO_DIR)/route_eco.inputs: $(ECO_DIR)/5_route_split_routed.odb FORCE
 	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl $(ECO_COMMON) $(KIT_DIR)/asap7/manifest.txt)
 
 $(ECO_DIR)/5_route_eco.odb: $(ECO_DIR)/route_eco.inputs
-	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl,route_extract)
-	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/route_eco.tcl,route_eco)
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=5_route_split_routed $(OPENROAD) flow/extract.tcl,route_split_extract)
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) ROUTED_STAGE=5_route_split_routed $(OPENROAD) flow/route_eco.tcl,route_eco)
 
 # ROUTED SETUP
 # The ECO's own last setup repair (flow/eco_route_setup.tcl): up to ten failing paths to each
@@ -98,7 +117,7 @@ $(ECO_DIR)/route_setup.inputs: $(ECO_DIR)/5_route_eco.odb FORCE
 	$(call stamp,$< flow/eco_route_setup.tcl $(ECO_COMMON) $(KIT_DIR)/asap7/manifest.txt)
 
 $(ECO_DIR)/5_route_setup.odb: $(ECO_DIR)/route_setup.inputs
-	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_route_setup.tcl,route_setup)
+	$(call eco_stage,FLOW_HOME=$(ECO_HOME) FLOW_DIR=$(ECO_DIR) ROUTED_STAGE=5_route_split_routed $(OPENROAD) flow/eco_route_setup.tcl,route_setup)
 
 # FILL AND FINAL VIEWS
 eco-finish: $(ECO_DIR)/final.gds

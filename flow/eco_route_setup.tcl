@@ -28,9 +28,13 @@ set eco_routed_hold_floor 7               ;# ps of hold at SS and FF through a s
 set eco_routed_paths 10                   ;# paths a failing endpoint
 set eco_routed_rounds 10
 
+# The routed stage whose wires 5_route_eco keeps, and whose extraction it reads, is named by make.
+if {![info exists ::env(ROUTED_STAGE)]} {
+  error "ECO routed setup: ROUTED_STAGE is not set"
+}
 load_stage 5_route_eco
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_route.spef
+  read_spef -corner $corner $flow_dir/$::env(ROUTED_STAGE).spef
 }
 set db [ord::get_db]
 

@@ -68,14 +68,30 @@ $(FLOW_DIR)/route_repair.inputs: $(FLOW_DIR)/5_route_timed.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route_repair.inputs
 	$(call route_stage,flow/detail_route_repair.tcl,detail_route_repair)
 
+# Long wires on setup paths of the repaired route, each net's loads split into clusters behind
+# buffers, and hold misses with a delay cell each, on its extraction (flow/route_split.tcl). Only
+# the nets of new cells lose their wires, and the next stage routes them incrementally.
+$(FLOW_DIR)/route_split.inputs: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$< flow/route_split.tcl flow/extract.tcl flow/routed_edit.tcl flow/route_layers.tcl $(ROUTE_COMMON))
+
+$(FLOW_DIR)/5_route_split.odb: $(FLOW_DIR)/route_split.inputs
+	$(call route_stage,flow/extract.tcl,route_extract,EXTRACT_STAGE=5_route)
+	$(call route_stage,flow/route_split.tcl,route_split)
+
+$(FLOW_DIR)/route_split_route.inputs: $(FLOW_DIR)/5_route_split.odb FORCE
+	$(call stamp,$< flow/route_split_route.tcl flow/drt_steps.tcl $(ROUTE_COMMON))
+
+$(FLOW_DIR)/5_route_split_routed.odb: $(FLOW_DIR)/route_split_route.inputs
+	$(call route_stage,flow/route_split_route.tcl,route_split_route)
+
 # The last hold misses, mended on the routed database's extraction by cells' slower twins of the
 # same footprint, and setup misses by faster ones, so that no wire changes (flow/route_eco.tcl).
-$(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/5_route.odb FORCE
+$(FLOW_DIR)/route_eco.inputs: $(FLOW_DIR)/5_route_split_routed.odb FORCE
 	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl flow/routed_edit.tcl $(ROUTE_COMMON))
 
 $(FLOW_DIR)/5_route_eco.odb: $(FLOW_DIR)/route_eco.inputs
-	$(call route_stage,flow/extract.tcl,route_extract,EXTRACT_STAGE=5_route)
-	$(call route_stage,flow/route_eco.tcl,route_eco)
+	$(call route_stage,flow/extract.tcl,route_split_extract,EXTRACT_STAGE=5_route_split_routed)
+	$(call route_stage,flow/route_eco.tcl,route_eco,ROUTED_STAGE=5_route_split_routed)
 
 # FILL AND FINAL VIEWS
 finish: $(FLOW_DIR)/final.gds

@@ -23,8 +23,9 @@ file mkdir $flow_dir/reports
 # misses at SS are mended the other way, by a
 # faster twin (RVT to LVT, LVT to SLVT) where hold through the cell keeps its own floor at
 # both corners. The ECO level runs this stage too, and the kit update bans some SLVT cells,
-# whose masters are missing from its LEF, so those cells keep their Vt. Make runs
-# flow/extract.tcl on 5_route first.
+# whose masters are missing from its LEF, so those cells keep their Vt. Make names the routed
+# stage, 5_route_split_routed on fpa and 5_route on the ECO level, and runs flow/extract.tcl on
+# it first.
 set routed_hold_margin 5                  ;# ps, at SS and FF
 set routed_hold_setup_floor 30            ;# ps of setup at SS through a swapped cell
 set routed_setup_margin 10                ;# ps, at SS
@@ -34,9 +35,13 @@ set routed_setup_hold_floor 7             ;# ps of hold at SS and FF through a s
 # margin, ending at -0.4 ps), so the rounds go on until one swaps nothing.
 set routed_rounds 10
 
-load_stage 5_route
+if {![info exists ::env(ROUTED_STAGE)]} {
+  error "Routed timing: ROUTED_STAGE is not set"
+}
+set routed_stage $::env(ROUTED_STAGE)
+load_stage $routed_stage
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_route.spef
+  read_spef -corner $corner $flow_dir/$routed_stage.spef
 }
 set db [ord::get_db]
 set block [ord::get_db_block]
