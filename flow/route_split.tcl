@@ -26,6 +26,15 @@ file mkdir $flow_dir/reports
 # cluster holds takes one buffer halfway from its driver to their centre. Hold misses at SS or FF
 # take a delay cell each (mend_hold), on this extraction.
 #
+# Clock sinks get the same reading. On that rebuild, the clock buffer that the timing stage had
+# put at the centre of 18 register clock pins of one leaf, on the first pass's estimate, gave them
+# 94 to 98 ps of slew at SS on the repaired route, and sign-off's clocks check failed with 69.4 ps
+# at TT against 60 ps on those 18 pins and no other. Here the register clock pins over the timing
+# stage's limit at SS are clustered by location per net, at most 6 a cluster. Where their driver is
+# a buffer, it keeps the cluster nearest to it and each other cluster gets a copy of it at the
+# cluster's centre, fed from the driver's input net, so that the sinks keep the same number of
+# stages from the root.
+#
 # Only the new cells are legalised, and only their nets lose their wires. The next stage
 # (flow/route_split_route.tcl) routes those nets incrementally, and the routed timing stage
 # then judges the result on its own extraction. Make runs flow/extract.tcl on 5_route first.
@@ -34,6 +43,8 @@ set split_setup_margin 10                 ;# ps at SS, as the routed timing stag
 set split_cluster_size 16                 ;# loads a buffer
 set split_buffer BUFx4f_ASAP7_75t_L
 set split_hold_margin 0                   ;# ps at SS and FF, for mend_hold on this extraction
+set clock_slew_limit 60                   ;# ps at SS, rise or fall, as the timing stage's
+set clock_cluster_size 6                  ;# register clock pins a buffer
 
 load_stage 5_route
 foreach corner {slow fast} {
@@ -154,6 +165,7 @@ proc cluster_loads {loads count dx dy} {
   return $result
 }
 
+# LONG WIRES
 set long_nets [long_wire_nets]
 set buffers 0
 set split_report {}
@@ -192,11 +204,100 @@ puts "Long wires: [dict size $long_nets] nets, $buffers buffers"
 set hold_margin $split_hold_margin
 mend_hold
 
+# CLOCK SINKS
+# The register clock pins over the limit, as a dict from each net's name to its pins.
+proc slow_clock_sinks {} {
+  global clock_slew_limit macro_masters
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([sta::time_sta_ui [$vertex slew rise max]], [sta::time_sta_ui [$vertex slew fall max]])}]
+    if {$slew <= $clock_slew_limit} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  return $groups
+}
+
+set clock_copies 0
+set clock_report {}
+# Nets that lose sinks to a copy of their driver, whose cells stay as they were
+set touched_nets {}
+dict for {name pins} [slow_clock_sinks] {
+  set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [$driver_inst getMaster]
+  set input [$driver_inst findITerm A]
+  if {![string match BUF* [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    error "Clock sinks: [llength $pins] pins of $name over $clock_slew_limit ps, driven by [$master getName], which is not a buffer"
+  }
+  lassign [$driver_inst getLocation] dx dy
+  set sinks {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend sinks [list $pin $x $y]
+  }
+  set count [expr {([llength $sinks] + $clock_cluster_size - 1) / $clock_cluster_size}]
+  set clusters [cluster_loads $sinks $count $dx $dy]
+  # The driver keeps the cluster whose centre is nearest to it.
+  set keep 0
+  set best ""
+  set index 0
+  foreach cluster $clusters {
+    set cx 0
+    set cy 0
+    foreach pin $cluster {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      incr cx $x
+      incr cy $y
+    }
+    set distance [expr {abs($cx / [llength $cluster] - $dx) + abs($cy / [llength $cluster] - $dy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set keep $index
+    }
+    incr index
+  }
+  lappend touched_nets [sta::sta_to_db_net [get_nets $name]]
+  set sizes {}
+  set index 0
+  foreach cluster $clusters {
+    lappend sizes [llength $cluster]
+    if {$index != $keep} {
+      set copy [odb::dbInst_create $block $master clock_copy_$clock_copies]
+      set net [odb::dbNet_create $block clock_copy_net_$clock_copies]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [$input getNet]
+      [$copy findITerm Y] connect $net
+      set cx 0
+      set cy 0
+      foreach pin $cluster {
+        set sink [sta::sta_to_db_pin $pin]
+        $sink disconnect
+        $sink connect $net
+        lassign [[$sink getInst] getLocation] x y
+        incr cx $x
+        incr cy $y
+      }
+      $copy setLocation [expr {$cx / [llength $cluster]}] [expr {$cy / [llength $cluster]}]
+      $copy setPlacementStatus PLACED
+      incr clock_copies
+    }
+    incr index
+  }
+  set line [format "%s, %d sinks over %d ps, in clusters of %s, the driver %s keeping cluster %d" \
+    $name [llength $pins] $clock_slew_limit [join $sizes ,] [$driver_inst getName] [expr {$keep + 1}]]
+  puts "Clock sinks: $line"
+  lappend clock_report $line
+}
+puts "Clock sinks: $clock_copies copies of clock buffers"
+
 legalize_changed_cells $routed
 check_placement
 global_connect
 
-# Every net on a new, resized or moved cell loses its wires.
+# Every net on a new, resized or moved cell, and every net that gave sinks to a copy of its
+# driver, loses its wires.
 set changed 0
 set dirty_nets {}
 foreach inst [$block getInsts] {
@@ -210,6 +311,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $touched_nets {
+  dict set dirty_nets [$net getName] $net
+}
 dict for {name net} $dirty_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -219,10 +323,13 @@ global_route -end_incremental
 save_stage 5_route_split
 
 set handle [open $flow_dir/reports/5_route_split.changes w]
+foreach line $clock_report {
+  puts $handle "clock_sinks $line"
+}
 foreach line $split_report {
   puts $handle "long_wire $line"
 }
-foreach {key value} [list long_wire_nets [dict size $long_nets] buffers $buffers cells_changed $changed \
+foreach {key value} [list clock_copies $clock_copies long_wire_nets [dict size $long_nets] buffers $buffers cells_changed $changed \
     nets_unrouted [dict size $dirty_nets]] {
   puts [format "%-22s %s" $key $value]
   puts $handle "$key $value"
