@@ -121,3 +121,7 @@ release-1.1-rebuild,2026-12-25,0f9a211,route round 1 (new machine; stopped in ro
 release-1.1-rebuild,2026-12-25,739fd24,route (clock nets on M4 to M7),65746,8804.7,53.58,50.46,0.0101,0.0,0.0051,0,
 release-1.1-rebuild,2026-12-25,739fd24,route repair (extracted),65821,8812.0,53.61,50.49,-0.0825,-5.2061,-0.0230,,0
 release-1.1-rebuild,2026-12-25,739fd24,route_eco (eight rounds; not closed),65821,8812.0,53.61,50.49,-0.0543,-2.3321,-0.0059,,0
+release-1.1-rebuild,2026-12-25,d14d897,route_split_extract (long wires split and routed),65832,8813.3,53.62,50.50,-0.0237,-1.0882,0.0024,,0
+release-1.1-rebuild,2026-12-25,d14d897,route_eco (eight rounds),65832,8813.3,53.62,50.50,0.0101,0.0,0.0051,,0
+release-1.1-rebuild,2026-12-25,23f6ee5,route_split_extract (long wires and clock sinks split and routed),65834,8813.5,53.62,50.50,-0.0085,-0.0478,0.0038,,0
+release-1.1-rebuild,2026-12-25,23f6ee5,route_eco (six rounds),65834,8813.5,53.62,50.50,0.0104,0.0,0.0051,,0

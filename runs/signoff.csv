@@ -1,18 +1,18 @@
 name,figure,value
 fpa,bench_verdicts_per_kcycle,1000
-fpa,cell_area_um2,9590.37
+fpa,cell_area_um2,8813.46
 fpa,core_area_um2,22392.2
 fpa,die_area_um2,23717.9
 fpa,excepted_endpoints,1772
 fpa,exceptions,14
-fpa,hold_slack_ns,0.005011
+fpa,hold_slack_ns,0.005104
 fpa,max_delays_ns,1.111
 fpa,period_ns,1.111
-fpa,power_mw,91.7545
-fpa,setup_slack_ns,0.01182
-fpa,synth_cells,62313
+fpa,power_mw,91.1252
+fpa,setup_slack_ns,0.010355
+fpa,synth_cells,61309
 fpa,timed_endpoints,41154
-fpa,wire_length_um,493433
+fpa,wire_length_um,512033
 fpa_eco,bench_verdicts_per_kcycle,1000
 fpa_eco,cell_area_um2,9638.75
 fpa_eco,core_area_um2,22392.2
