@@ -240,10 +240,91 @@ The stages after it, on the new machine:
 
 So `fpa` at 739fd24 routed with no violation but did not close. The extraction's worst paths run from `u_age.b_core[0]_reg` to the enables of the head clock gates `u_age.g_head[*].u_gate.u_icg` (-82.5 ps): on them `place9536`, a `BUFx8` that drives 82 loads and 63.8 fF, reaches one of them, an `AO22x1`, 223.4 ps later through the routed wire. The timing stage's estimate had put that net under the slew limit, and the routed net is far longer than its estimate. This was read on the saved reports and was not followed further. The fill and streaming stage then ran (212 s), and the build stopped there.
 
+Long wires on the repaired route
+--------------------------------
+
+The routed timing stage's 64 endpoints under its margin were all read on `5_route_eco` with the extraction of the repaired route: on every one of their worst paths the longest wire delay was that of `net9535`, 135.8 ps. The net has 82 loads, `AO22`, `AO221` and `NAND2` inputs of the age tracker's head logic, within x 23.4 to 45.1 um and y 66.2 to 90.7 um, and its driver, `place9536`, stands at x 50.1 um. Its extracted wire is 28.0 fF and 11.2 kohm over 320 resistor segments. On the extraction of the router's first pass the same net read 27.0 fF and 10.6 kohm, and its far loads 83 ps after the driver; on the repaired route, 135 ps. The timing stage works on the first pass, and the repair stage's second full pass routes every net again, so nothing after the last stage that could buffer the net saw it.
+
+Commit d14d897 adds two stages after the repair passes (`flow/route_split.tcl`, `flow/route_split_route.tcl`), on both levels. On the extraction of the repaired route, each signal net on a path under 10 ps at SS whose wire delay from its driver to a load is over 60 ps has its loads clustered by location, at most 16 a cluster, each cluster behind a `BUFx4f` at its centre; hold misses at SS or FF take a delay cell each. Only the new cells are legalised, only their nets lose their wires, and the second stage routes them with one incremental pass and the repair passes. The routed timing stage then works on the new route's extraction. On this build (commit d14d897, resumed from the repaired route of 739fd24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - extraction of the repaired route
+     - 122 s
+     - setup -82.5 ps, hold -23.0 and -14.9 ps
+   * - long wires
+     - 72 s
+     - one net, `net9535` (135.0 ps), in clusters of 10, 8, 14, 19, 15 and 16 loads; 5 hold delay cells; 11 cells added, 17 nets without wires
+   * - incremental route
+     - 2,679 s
+     - 1,563 violations after the incremental pass, then 135, 1 and 0
+   * - extraction
+     - 95 s
+     - 65,832 cells, 8,813.3 um2; setup -23.7 ps, hold +2.4 and +3.8 ps. The worst paths now run from `u_age.update_select[*]_reg` to `u_age.g_tree_first[*]` registers.
+   * - routed timing stage
+     - 172 s
+     - 462 setup swaps in eight rounds, the last swapping none: setup +10.1 ps at SS, hold +19.7 and +5.1 ps, 2.39% SLVT, no load over the 320 ps slew limit
+   * - fill and streaming
+     - 225 s
+     - setup +10.1 ps, hold +19.7 and +5.1 ps on the flow's extraction
+
+`make signoff RECORD=--record` then started on that layout. `fpa`'s views (1,199 s), scan shift simulation (351 s), floorplan check (90 s) and reset check (33 s) passed. Its sign-off run passed lock, size, structure, placement, design, crossings, grid, equiv, lvs, bench, coverage, electrical, parasitics, corners, slack, routing, power, ir, constrained, exceptions and sdc, and failed clocks::
+
+    FAIL  clocks       14 of 16 items passed, 1637 s
+            fail slew/func/TT: 69.395 ps (at most 60), u_age.g_head[22].current_reg/CLK; 18 of 9438 pins over
+
+The 18 pins are all the sinks of `clock_slew_013204`, the `BUFx4` that the timing stage had put at the centre of the slow sinks of `clknet_leaf_7_clk_regs` on the first pass's estimate. Read at SS, they stood at 93.6 to 96.7 ps on the repaired route and 94.7 to 97.8 ps after the long-wire stage, so the long-wire stage did not cause them; every other register clock pin was under 59 ps. The build was stopped with the sign-off run in its gate simulation and the ECO level in its route, since both would have to run again on a new layout.
+
+Commit 23f6ee5 has the long-wire stage read every register clock pin at SS too, after the long wires and hold: the pins over the timing stage's 60 ps limit are clustered by location per net, at most 6 a cluster, and the driving buffer keeps the cluster nearest to it while each other cluster gets a copy of it at its centre, fed from the same input net, so no sink gets another stage from the root. A trial on the repaired route split `net9535` as before, put 5 hold delay cells, and gave the 18 sinks clusters of 7, 6 and 5 behind `clock_slew_013204` and two copies of it: 13 cells changed, 21 nets for the incremental route.
+
+The build resumed at 23f6ee5 from the repaired route (`make finish`, then `make signoff RECORD=--record`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (23f6ee5)
+     - Time
+     - Result
+   * - extraction of the repaired route
+     - 109 s
+     - as before
+   * - long wires, hold and clock sinks
+     - 80 s
+     - `net9535` in the same six clusters, 5 hold delay cells, `clock_slew_net_013203`'s 18 sinks in clusters of 7, 6 and 5 with two copies of `clock_slew_013204`; 13 cells changed, 21 nets without wires
+   * - incremental route
+     - 3,321 s
+     - 1,639 violations after the incremental pass, then 152, 3, 3 and 0 (CI ran beside it at low priority)
+   * - extraction
+     - 119 s
+     - 65,834 cells, 8,813.5 um2; setup -8.5 ps, hold +14.6 and +3.8 ps
+   * - routed timing stage
+     - 128 s
+     - 136 cells swapped, the last setup round swapping none: setup +10.4 ps at SS, hold +14.6 and +5.1 ps, 2.07% SLVT; the worst load slew 277.7 ps at SS
+   * - fill and streaming
+     - 215 s
+     - setup +10.4 ps, hold +14.6 and +5.1 ps on the flow's extraction; every register clock pin at 58.6 ps or less at SS, the regfiles' clock pins at up to 69.4 ps
+
+`fpa` at 23f6ee5, in `make signoff RECORD=--record` on this machine: its views (1,110 s), scan shift simulation (349 s), floorplan check (69 s) and reset check (37 s) passed, and `signoff run signoff/fpa.toml --record` ended::
+
+    PASS  clocks       16 of 16 items passed, 1192 s
+    PASS  drc          3 of 3 items passed, 1984 s
+    PASS  mutants      2 of 2 items passed, 2904 s
+    PASS  gatesim      24 of 24 items passed, 7458 s
+    figures: bench_verdicts_per_kcycle=1000 synth_cells=61309 die_area_um2=23718 core_area_um2=22392 cell_area_um2=8813.5 wire_length_um=5.1203e+05 power_mw=91.125 period_ns=1.111 setup_slack_ns=0.010355 hold_slack_ns=0.005104 timed_endpoints=41154 exceptions=14 excepted_endpoints=1772 max_delays_ns=1.111
+    SIGNOFF PASS fpa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From its report: setup +10.4 ps at SS in `func` (`u_age.update_select[51]_reg` to `u_age.g_tree_first[2].stamp[12]_reg`) and +263.4 ps in `shift`; hold +14.6, +12.3 and +5.1 ps at SS, TT and FF in both modes; clock slew 50.7 ps at TT, port skew 37.6 ps; IR drop 1.47%; 91.13 mW at TT on `test=workload`; 99.3% of lines and 98.3% of branches covered, 30 of 30 mutants caught and 20 of 20 in control logic; DRC on 51 of the 252 windows. Its 14 figures are in `runs/signoff.csv`. The run took 7,458 s beside the ECO level's route, most of it the gate simulation of `test=stamp_wrap`.
+
+The ECO level started beside it on that layout: the kit update (49 s), the netlist and the ECO, and the ECO route, which routed every signal net again from its guides and ended with no violation. On its extraction setup at SS was -65.9 ps and hold +19.6 and +4.0 ps. Its long-wire stage split `net9714` (120.4 ps, 77 loads, five clusters) and `net10983` (110.7 ps, 63 loads, four clusters), put no hold delay cell, and found four register clock pins over 60 ps at SS on three nets, each net's pins in one cluster, which their own driver keeps, so it copied no clock buffer: 14 nets for the incremental route. Its incremental pass left 1,707 violations and the first repair pass 1,607, where `fpa`'s had gone from 1,563 to 135; the build was stopped there, at the end of the session's time, with the ECO level's layout unfinished and its long-wire route not saved.
+
 What is left
 ------------
 
-- `fpa`: a closed layout. The route at 739fd24 ends at setup -54.3 ps and FF hold -5.9 ps after the routed timing stage, with one net over the slew limit; the first thing to look at is the long high-fanout nets on the paths to the age tracker's head clock gate enables, such as the net of `place9536`. Then its views, our checks, `signoff run signoff/fpa.toml --record` and `--release`.
-- `fpa_eco`: every stage from the kit update on a closed `fpa` layout, its views, checks, `signoff --record` and `--release`.
-- The clock tree still balances on the placement estimate. The routed timing stage's clock buffer swaps answer its far leaves after routing.
-- CI on a clean checkout of 6881c1a passed in 28 minutes (function checks 583 s, the flow through placement 762 s).
+- `fpa`: `signoff run signoff/fpa.toml --release` on this build, once its record is committed.
+- `fpa_eco`: the long-wire route again, and a reading of its violations should its repair passes stall as they did here; then the routed timing and setup stages, views, checks, `signoff run signoff/fpa_eco.toml --record`, then `--release`.
+- The clock tree still balances on the placement estimate. The long-wire stage and the routed timing stage's clock buffer swaps answer its slow sinks and far leaves after routing; sinks over 60 ps at SS that make up a single cluster keep their driver.
+- CI on a clean checkout of 23f6ee5 passed in about 41 minutes, run at low priority beside the route (function checks 1,073 s, the flow through placement 1,005 s).

@@ -11,25 +11,27 @@ Both levels are signed off and released. Release 1.0 is commit 6156e15: its chec
 - `fpa` (installed kit): `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (its 14 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
 - `fpa_eco` (updated kit): `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks. The ECO replaced all 1,238 banned instances and changed 0.87% of the others, counting the routed timing stage's swaps. The capacitance update alone took setup at SS on the frozen layout from +11.8 ps to -11.7 ps. Its route, a stage of its own from the ECO's global route, ended with no violation. `signoff run signoff/fpa_eco.toml --release` on the same build then ended SIGNOFF PASS with 30 checks, the record check among them (its 15 recorded figures equal to those in `runs/signoff.csv`). Its views read back, and our ECO check, the floorplan check and the scan shift simulation passed.
 
-Release 1.0's RTL has two faults, repaired on main at commit 752b8c4 and in no signed-off layout yet (both listed in "Design review"):
+Release 1.0's RTL has two faults, repaired on main at commit 752b8c4 and signed off so far only in `fpa` of main's build (both listed in "Design review"):
 
 - A completion of a new use of a slot owner's ID, while the old slot still deactivates, clears the line's retry counter. The next escalation by count on that line, or on a line that shares its counter, can then be lost.
 - A core reset just after the core acknowledges a register access drops `reg_ack` while `reg_req` is still high, and the core performs a second access after the reset sweep from whatever the pins then hold.
 
 Each has a case in the testbench (in `test=review5` and `test=core_reset`) that fails on the RTL before the repair and passes after it (record "Release 1.1 rebuild").
 
-Release 1.1 is under way on main and is not signed off. It carries both repairs, recovers cell area inside the frozen outline and adds two hand-off views (records "Area recovery for release 1.1" and "Release 1.1 build"):
+Release 1.1 is under way on main and is not signed off. It carries both repairs, recovers cell area inside the frozen outline, adds two hand-off views and mends the routed layout once more after detailed routing (records "Area recovery for release 1.1", "Release 1.1 build" and "Release 1.1 rebuild"):
 
 - Synthesis keeps the fractional-drive `XOR2`, `XNOR2`, `AOI21` and `OAI21` cells, which the platform's don't-use list bans. The floorplan starts at 49.98% of the core less the keep-out against 52.95%, with 8,052.0 um2 of cells against 8,673.2 um2 and 1,128 fewer instances.
 - Each scan chain keeps the flops behind one clock gate together, so fewer hold delay cells stand on scan links between gated trees.
 - The routed timing stage buffers register clock pins over 60 ps at SS on either edge (65 ps, rising only, in release 1.0), for 57 ps at TT against sign-off's 60 ps.
 - Each level's views hold a scan DEF of every chain, and each timing model an early clock-to-output arc beside the late one. The DEF is read back against the netlist and the early arc against flat timing.
+- After the router's repair passes, a stage reads the repaired route's extraction and splits each long wire on a failing setup path among buffers near its loads, shares out register clock pins over 60 ps at SS among copies of their driving buffer, and puts a delay cell on each hold miss; the new cells' nets are routed incrementally.
 
-The release 1.1 build, from an empty build folder at commit a681615 and resumed at 04451e9 (record "Release 1.1 build"), routed both levels with no violation and passed every check of ours on both: the views with their scan DEF and early arcs (19 of 19 read-back checks on each level), the scan shift simulation, the floorplan check (starting utilization 49.98%), the reset check, and the ECO check (1,559 banned instances replaced and none left, 1.03% of the others changed, the capacitance update alone -26.3 ps of setup at SS). `fpa` routed at 66,433 instances and 8,857.4 um2 of cells against 68,661 and 9,590.4 um2, and `fpa_eco` at 67,998 and 8,907.9 um2 against 69,958 and 9,638.8 um2. `signoff run signoff/fpa.toml --record` on it ended SIGNOFF FAIL, with 27 checks passed and `electrical` failed: 13 loads of one net over the 320 ps slew limit at FF, by up to 14 ps, a slew of the wire that the flow's repair did not split at that commit. Its other figures: setup +11.1 ps at SS, hold +17.7, +11.6 and +5.3 ps at SS, TT and FF, clock slew 46.0 ps at TT, port skew 52.6 ps at SS against 55.6 ps, IR drop 1.34% and 1.47%, and 90.99 mW at TT on `test=workload` against 91.75 mW. The ECO level's recorded run failed `electrical` too, on 24 pins at SS, and was stopped in its gate simulation. That build is of the RTL before the two repairs and will not be released.
+Release 1.1's build is on this machine, from an empty build folder at commit 0f9a211, resumed at 739fd24 for the route stage and detailed routing and at 23f6ee5 for the stages after the router's repair passes (record "Release 1.1 rebuild"); no file that an earlier stage reads has changed since. Its figures:
 
-The rebuild of both levels from an empty build folder, at commit 752b8c4 with the later stages at the commits that changed them (record "Release 1.1 rebuild"), routed `fpa` with no violation, and on its final layout (commit db9bd38) `signoff run signoff/fpa.toml --only timing` passed, with setup +6.8 ps at SS, hold +4.6 ps, port skew 47.7 ps at SS against 55.6 ps and clock slew 52.2 ps at TT. Its views, scan shift simulation, floorplan check and reset check passed, and its recorded sign-off run had passed every group but the gate simulation, which was still running. The ECO level's route ended with no violation, and its own routed setup stage (commit 0f9a211) brought setup at SS from -8.2 ps to +3.4 ps. The machine then stopped, and that build did not survive it.
+- `fpa`: routed with no violation, 65,834 instances and 8,813.5 um2 of cells, 2.07% SLVT. `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks: setup +10.4 ps at SS (`func`) and +263.4 ps (`shift`), hold +14.6, +12.3 and +5.1 ps at SS, TT and FF, clock slew 50.7 ps at TT, port skew 37.6 ps, IR drop 1.47%, 91.13 mW at TT on `test=workload`, DRC on 51 of 252 windows. Its views read back, and the floorplan check, the scan shift simulation and the reset check passed. Its figures are `fpa`'s rows in `runs/signoff.csv`; `--release` has not run on it yet.
+- `fpa_eco`: not finished. The ECO level on that layout routed with no violation, and its long-wire stage split two nets, but their incremental route was stopped at its first repair pass with 1,607 violations (record "Release 1.1 rebuild", section "Long wires on the repaired route"). Its views, checks and sign-off have not run; `fpa_eco`'s rows in `runs/signoff.csv` are still release 1.0's.
 
-On a new machine, a build of commit 0f9a211 from an empty build folder reached the clock tree with the same figures, but the route stage's global router went another way, and the stage ended 216 ps short of setup at its third round. The reroute after the first round had doubled the wire of a clock net north of the monitor keep-out, where clock nets had one horizontal layer. Since commit 739fd24 clock nets route on M4 to M7, and on the same clock tree the route stage then ended at setup +10.1 ps and hold +6.7 and +5.1 ps. From there `fpa` routed with no violation but did not close: after the routed timing stage, setup at SS is -54.3 ps, hold at FF -5.9 ps, and one net with 57 loads is at 443.1 ps against the 320 ps slew limit. The worst paths reach the age tracker's head clock gate enables through a buffer that drives 82 loads over a long routed wire. No layout of release 1.1 is signed off, so release 1.1 is not made, and every figure in the table below is still release 1.0's.
+No layout of release 1.1 is signed off on both levels, so release 1.1 is not made, and every figure in the table below is still release 1.0's. Earlier builds of release 1.1 are in the records "Release 1.1 build" (the RTL before the repairs: `signoff` electrical failed on both levels) and "Release 1.1 rebuild" (a build on an earlier machine that stopped with it, and this machine's first routes).
 
 The RTL was frozen at commit a4afbcb and has changed twice since, for the failing bench run `test=stamp_wrap` (commit 8403545) and for the two faults above (commit 752b8c4). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
@@ -44,8 +46,8 @@ Closed at release 1.0:
 Open:
 
 - release 1.0's starting utilization, 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending` at release 1.0). Main's floorplan starts at 49.98%, and the row is gone from `signoff/pending`.
-- release 1.1: the rebuild of both levels with the two RTL repairs (record "Release 1.1 rebuild", section "What is left"): a closed `fpa` layout (at commit 739fd24 setup misses by 54.3 ps and FF hold by 5.9 ps after routing), its views, our checks and `signoff --record`; the ECO level's stages, views, checks and `signoff --record`; then `--release` on both. The first build's `signoff` electrical failure, a few loads of long nets over the slew limit (record "Release 1.1 build", section "What is left"), is answered by the load slew split of commit 65d22cd, which the rebuild carries and which has not been through a whole sign-off run.
-- Hold at a top. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone (`signoff`'s guide to closing), and `fpa` keeps 5.0 ps at FF (release 1.0), so a top that times it flat may find hold misses of up to about 1 ps inside it ("Hand-off note").
+- release 1.1 (record "Release 1.1 rebuild", section "What is left"): `signoff --release` on `fpa`; the ECO level's long-wire route, which had not converged when it was stopped, its later stages, views, checks, `signoff --record` and `--release`.
+- Hold at a top. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone (`signoff`'s guide to closing), and `fpa` keeps 5.0 ps at FF (release 1.0; 5.1 ps on main's build), so a top that times it flat may find hold misses of up to about 1 ps inside it ("Hand-off note").
 - A stage's result can differ between two machines of the same kind from the same database: the route stage did at commit 0f9a211 (record "Release 1.1 rebuild", section "The rebuild on a new machine"). A build's figures hold for the machine it ran on.
 - The testbench applies no core reset shorter than 3 cycles, since its reset tracking expects `dir_ready` low once `rst_n` has risen, and the interface gives no minimum width for `rst_n` ("Verification plan", section "Not checked").
 
