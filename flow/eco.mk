@@ -70,9 +70,10 @@ $(ECO_DIR)/eco_route.inputs: $(ECO_DIR)/5_global_route.odb FORCE
 $(ECO_DIR)/5_eco.def: $(ECO_DIR)/eco_route.inputs
 	$(call eco_stage,FLOW_HOME=$(ECO_HOME) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl,eco_route)
 
-# The routed ECO layout on the updated kit's LEF alone
+# The routed ECO layout on the updated kit's LEF alone, with the route guides of the ECO route's
+# database
 $(ECO_DIR)/rebase.inputs: $(ECO_DIR)/5_eco.def FORCE
-	$(call stamp,$< flow/eco_rebase.tcl $(FLOW_COMMON) flow/fpa/eco.tcl)
+	$(call stamp,$< $(ECO_DIR)/5_eco.odb flow/eco_rebase.tcl $(FLOW_COMMON) flow/fpa/eco.tcl)
 
 $(ECO_DIR)/5_route.odb: $(ECO_DIR)/rebase.inputs
 	$(call eco_stage,FLOW_HOME=$(ECO_HOME) $(OPENROAD) flow/eco_rebase.tcl,rebase)
