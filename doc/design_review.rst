@@ -208,11 +208,11 @@ The recorded sign-off runs of the release 1.1 build found one more, and its rebu
      - `signoff` electrical on both levels of the release 1.1 build (failed, record "Release 1.1 build"). No own check stands in.
    * - On the rebuild of `fpa`, setup at SS missed by 54.3 ps after the routed timing stage, on all 64 enables of the age tracker's head clock gates and no other endpoint: their paths run through one net of 82 loads whose extracted wire delay to its far loads was 83 ps on the router's first pass, where the timing stage judges, and 135 ps on the repaired route, after which only swaps of Vt were made. A cell of a faster Vt does not mend a wire.
      - serious
-     - A long-wire stage after the router's repair passes, on their extraction: a signal net on a path under 10 ps at SS whose wire delay to a load is over 60 ps has its loads clustered by location, at most 16 a cluster, each cluster behind a buffer at its centre; hold misses take a delay cell; only the new cells' nets lose their wires, and an incremental pass and the repair passes route them. Both levels run it.
+     - A long-wire stage after the router's repair passes, on their extraction: a signal net on a path under 10 ps at SS whose wire delay to a load is over 60 ps has its loads clustered by location, one cluster for every 16 loads or part of 16 (k-means, which caps no cluster: `fpa`'s net had one of 19), each cluster behind a buffer at its centre; hold misses take a delay cell; only the new cells' nets lose their wires, and an incremental pass and the repair passes route them. Both levels run it.
      - the flow's extraction of the rebuild: setup -82.5 ps before the stage, -8.5 ps after it, +10.4 ps after the routed timing stage; `signoff` slack on that layout passed, +10.4 ps at SS (record "Release 1.1 rebuild"). On the ECO level the stage split two nets; its sign-off has not run.
    * - `signoff` clocks failed on the rebuild's `fpa` with the long-wire stage: 18 register clock pins at up to 69.4 ps at TT against 60 ps, every sink of the clock buffer that the timing stage had put at their centre on the first pass's estimate (93.6 to 96.7 ps at SS on the repaired route).
      - serious
-     - The long-wire stage also reads every register clock pin at SS: the pins over 60 ps are clustered by location per net, at most 6 a cluster, and each cluster but the driving buffer's own gets a copy of that buffer at its centre, fed from the same net, so that no sink gets another stage from the root.
+     - The long-wire stage also reads every register clock pin at SS: the pins over 60 ps are clustered by location per net, one cluster for every 6 pins or part of 6, and each cluster but the driving buffer's own gets a copy of that buffer at its centre, fed from the same net, so that no sink gets another stage from the root.
      - `signoff` clocks on the rebuild's `fpa` with the clock sinks shared out: passed, 50.7 ps at TT (record "Release 1.1 rebuild")
 
 Raised without a failing case, and settled in the interface specification: writebacks in flight at an activation (writebacks always proceed), the drain's wait (8 cycles after allocation against the directory's 4-cycle table contract), stamp wrap (ages are compared modulo 2^16), completion kinds 2 and 3 (counted and dropped), clearing the enable in mid-traffic (held tokens and slots finish normally), late acknowledgments after a reset (the network's ordering contract), a synchronizer's first stage feeding a scan successor (no chain ends there), and the ECO's margins (judged after the first layout).

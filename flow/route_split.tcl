@@ -21,30 +21,31 @@ file mkdir $flow_dir/reports
 # timing stage's swaps, setup at SS was -54.3 ps, on those 64 endpoints and no other (record
 # "Release 1.1 rebuild"). A cell of a faster Vt does not mend a wire, so here, on the extraction
 # of the repaired route, every net whose wire delay from its driver to a load exceeds the limit
-# on a path under the setup margin at SS has its loads clustered by location, and each cluster
-# goes behind a buffer at its centre, driven by the net's driver. A net with no more loads than a
-# cluster holds takes one buffer halfway from its driver to their centre. Hold misses at SS or FF
-# take a delay cell each (mend_hold), on this extraction.
+# on a path under the setup margin at SS has its loads clustered by location, one cluster for
+# every 16 loads or part of 16 (k-means, which sets no cap on a cluster's size), and each cluster
+# goes behind a buffer at its centre, driven by the net's driver. A net of 16 loads or fewer
+# takes one buffer halfway from its driver to their centre. Hold misses at SS or FF take a delay
+# cell each (mend_hold), on this extraction.
 #
 # Clock sinks get the same reading. On that rebuild, the clock buffer that the timing stage had
 # put at the centre of 18 register clock pins of one leaf, on the first pass's estimate, gave them
 # 94 to 98 ps of slew at SS on the repaired route, and sign-off's clocks check failed with 69.4 ps
 # at TT against 60 ps on those 18 pins and no other. Here the register clock pins over the timing
-# stage's limit at SS are clustered by location per net, at most 6 a cluster. Where their driver is
-# a buffer, it keeps the cluster nearest to it and each other cluster gets a copy of it at the
-# cluster's centre, fed from the driver's input net, so that the sinks keep the same number of
-# stages from the root.
+# stage's limit at SS are clustered by location per net, one cluster for every 6 pins or part of
+# 6, in the same way. Where their driver is a buffer, it keeps the cluster nearest to it and each
+# other cluster gets a copy of it at the cluster's centre, fed from the driver's input net, so
+# that the sinks keep the same number of stages from the root.
 #
 # Only the new cells are legalised, and only their nets lose their wires. The next stage
 # (flow/route_split_route.tcl) routes those nets incrementally, and the routed timing stage
 # then judges the result on its own extraction. Make runs flow/extract.tcl on 5_route first.
 set split_wire_limit 60                   ;# ps at SS, from a net's driver pin to a load pin
 set split_setup_margin 10                 ;# ps at SS, as the routed timing stage's
-set split_cluster_size 16                 ;# loads a buffer
+set split_cluster_size 16                 ;# loads for each cluster in the count of clusters
 set split_buffer BUFx4f_ASAP7_75t_L
 set split_hold_margin 0                   ;# ps at SS and FF, for mend_hold on this extraction
 set clock_slew_limit 60                   ;# ps at SS, rise or fall, as the timing stage's
-set clock_cluster_size 6                  ;# register clock pins a buffer
+set clock_cluster_size 6                  ;# clock pins for each cluster in the count of clusters
 
 load_stage 5_route
 foreach corner {slow fast} {

@@ -245,7 +245,7 @@ Long wires on the repaired route
 
 The routed timing stage's 64 endpoints under its margin were all read on `5_route_eco` with the extraction of the repaired route: on every one of their worst paths the longest wire delay was that of `net9535`, 135.8 ps. The net has 82 loads, `AO22`, `AO221` and `NAND2` inputs of the age tracker's head logic, within x 23.4 to 45.1 um and y 66.2 to 90.7 um, and its driver, `place9536`, stands at x 50.1 um. Its extracted wire is 28.0 fF and 11.2 kohm over 320 resistor segments. On the extraction of the router's first pass the same net read 27.0 fF and 10.6 kohm, and its far loads 83 ps after the driver; on the repaired route, 135 ps. The timing stage works on the first pass, and the repair stage's second full pass routes every net again, so nothing after the last stage that could buffer the net saw it.
 
-Commit d14d897 adds two stages after the repair passes (`flow/route_split.tcl`, `flow/route_split_route.tcl`), on both levels. On the extraction of the repaired route, each signal net on a path under 10 ps at SS whose wire delay from its driver to a load is over 60 ps has its loads clustered by location, at most 16 a cluster, each cluster behind a `BUFx4f` at its centre; hold misses at SS or FF take a delay cell each. Only the new cells are legalised, only their nets lose their wires, and the second stage routes them with one incremental pass and the repair passes. The routed timing stage then works on the new route's extraction. On this build (commit d14d897, resumed from the repaired route of 739fd24):
+Commit d14d897 adds two stages after the repair passes (`flow/route_split.tcl`, `flow/route_split_route.tcl`), on both levels. On the extraction of the repaired route, each signal net on a path under 10 ps at SS whose wire delay from its driver to a load is over 60 ps has its loads clustered by location, one cluster for every 16 loads or part of 16, each cluster behind a `BUFx4f` at its centre; hold misses at SS or FF take a delay cell each. Only the new cells are legalised, only their nets lose their wires, and the second stage routes them with one incremental pass and the repair passes. The routed timing stage then works on the new route's extraction. On this build (commit d14d897, resumed from the repaired route of 739fd24):
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +279,7 @@ Commit d14d897 adds two stages after the repair passes (`flow/route_split.tcl`, 
 
 The 18 pins are all the sinks of `clock_slew_013204`, the `BUFx4` that the timing stage had put at the centre of the slow sinks of `clknet_leaf_7_clk_regs` on the first pass's estimate. Read at SS, they stood at 93.6 to 96.7 ps on the repaired route and 94.7 to 97.8 ps after the long-wire stage, so the long-wire stage did not cause them; every other register clock pin was under 59 ps. The build was stopped with the sign-off run in its gate simulation and the ECO level in its route, since both would have to run again on a new layout.
 
-Commit 23f6ee5 has the long-wire stage read every register clock pin at SS too, after the long wires and hold: the pins over the timing stage's 60 ps limit are clustered by location per net, at most 6 a cluster, and the driving buffer keeps the cluster nearest to it while each other cluster gets a copy of it at its centre, fed from the same input net, so no sink gets another stage from the root. A trial on the repaired route split `net9535` as before, put 5 hold delay cells, and gave the 18 sinks clusters of 7, 6 and 5 behind `clock_slew_013204` and two copies of it: 13 cells changed, 21 nets for the incremental route.
+Commit 23f6ee5 has the long-wire stage read every register clock pin at SS too, after the long wires and hold: the pins over the timing stage's 60 ps limit are clustered by location per net, one cluster for every 6 pins or part of 6, and the driving buffer keeps the cluster nearest to it while each other cluster gets a copy of it at its centre, fed from the same input net, so no sink gets another stage from the root. A trial on the repaired route split `net9535` as before, put 5 hold delay cells, and gave the 18 sinks clusters of 7, 6 and 5 behind `clock_slew_013204` and two copies of it: 13 cells changed, 21 nets for the incremental route.
 
 The build resumed at 23f6ee5 from the repaired route (`make finish`, then `make signoff RECORD=--record`):
 
