@@ -224,6 +224,7 @@ proc slow_clock_sinks {} {
 }
 
 set clock_copies 0
+set clock_name 0
 set clock_moves 0
 set clock_report {}
 # Nets that lose sinks to a copy of their driver, whose cells stay as they were
@@ -284,8 +285,12 @@ dict for {name pins} [slow_clock_sinks] {
       $driver_inst setPlacementStatus PLACED
       incr clock_moves
     } elseif {$index != $keep} {
-      set copy [odb::dbInst_create $block $master clock_copy_$clock_copies]
-      set net [odb::dbNet_create $block clock_copy_net_$clock_copies]
+      # The first free name: the ECO level's layout already holds the frozen level's copies.
+      while {[$block findInst clock_copy_$clock_name] ne "NULL" || [$block findNet clock_copy_net_$clock_name] ne "NULL"} {
+        incr clock_name
+      }
+      set copy [odb::dbInst_create $block $master clock_copy_$clock_name]
+      set net [odb::dbNet_create $block clock_copy_net_$clock_name]
       $net setSigType CLOCK
       [$copy findITerm A] connect [$input getNet]
       [$copy findITerm Y] connect $net
