@@ -99,6 +99,46 @@ proc hold_spare {cell} {
 }
 
 set swaps {}
+
+# CLOCK SINKS OVER THE LIMIT
+# The long-wire stage (flow/route_split.tcl) gives a copy of their driver only to the slow clock
+# pins of a net that form two clusters or more. On the ECO level of the release 1.1 rebuild, two
+# sinks of one gated leaf, 45 um from their BUFx12 driver and the other seven sinks, made up a
+# single cluster that the driver kept, and sign-off's clocks check failed on them with 61.1 ps at
+# TT against 60 ps (68.9 ps at SS). A copy of the driver at their centre, fed from the driver's
+# input net, did mend the slew, but the copies' input wires slowed the whole gated tree and hold
+# at FF fell to -26.9 ps (record "Release 1.1 rebuild"). So here the driving buffer of each
+# register clock pin over the limit at SS takes its faster twin, before the setup rounds, and the
+# setup rounds' hold floor then guards the cells that they swap. The twin has the same outline
+# and pins, so every wire stays as routed. Sign-off judges clock slew at TT. On these pins TT read
+# 0.87 (fpa) to 0.89 (the ECO level) of SS, so 64 ps at SS stands for about 57 ps at TT; a lower
+# bar would also swap a level-2 buffer of the register tree over one sink at 61.0 ps at SS, which
+# moves the clock of eleven leaves.
+set eco_clock_slew_limit 64               ;# ps at SS, rise or fall
+set clock_swaps 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([sta::time_sta_ui [$vertex slew rise max]], [sta::time_sta_ui [$vertex slew fall max]])}]
+  if {$slew <= $eco_clock_slew_limit} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {[dict exists $swaps [$inst getName]]} continue
+  set master [$inst getMaster]
+  set twin [faster_twin $master]
+  if {$twin eq "NULL"} {
+    puts [format "ECO clock sinks: %s at %.1f ps, driven by %s, which has no faster twin" \
+      [get_full_name $pin] $slew [$master getName]]
+    continue
+  }
+  $inst swapMaster $twin
+  dict set swaps [$inst getName] [list [$master getName] [$twin getName] 0]
+  incr clock_swaps
+  puts [format "ECO clock sinks: %s at %.1f ps, its driver %s from %s to %s" \
+    [get_full_name $pin] $slew [$inst getName] [$master getName] [$twin getName]]
+}
+puts "ECO clock sinks: $clock_swaps clock buffers swapped to their faster twins"
+
 for {set round 1} {$round <= $eco_routed_rounds} {incr round} {
   set paths [failing_paths]
   puts "ECO routed setup, round $round: [llength $paths] paths under $eco_routed_setup_margin ps"

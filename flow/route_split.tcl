@@ -34,10 +34,7 @@ file mkdir $flow_dir/reports
 # stage's limit at SS are clustered by location per net, one cluster for every 6 pins or part of
 # 6, in the same way. Where their driver is a buffer, it keeps the cluster nearest to it and each
 # other cluster gets a copy of it at the cluster's centre, fed from the driver's input net, so
-# that the sinks keep the same number of stages from the root. A driver whose slow pins make up a
-# single cluster keeps none of them: on the ECO level of that rebuild, the two sinks of such a
-# cluster, which their driver had kept, read 61.1 ps at TT in sign-off. A copy then takes the
-# cluster, or, where the cluster holds every sink of the net, the driver moves to its centre.
+# that the sinks keep the same number of stages from the root.
 #
 # Only the new cells are legalised, and only their nets lose their wires. The next stage
 # (flow/route_split_route.tcl) routes those nets incrementally, and the routed timing stage
@@ -224,8 +221,6 @@ proc slow_clock_sinks {} {
 }
 
 set clock_copies 0
-set clock_name 0
-set clock_moves 0
 set clock_report {}
 # Nets that lose sinks to a copy of their driver, whose cells stay as they were
 set touched_nets {}
@@ -249,7 +244,6 @@ dict for {name pins} [slow_clock_sinks] {
   set keep 0
   set best ""
   set index 0
-  set centres {}
   foreach cluster $clusters {
     set cx 0
     set cy 0
@@ -258,7 +252,6 @@ dict for {name pins} [slow_clock_sinks] {
       incr cx $x
       incr cy $y
     }
-    lappend centres [list [expr {$cx / [llength $cluster]}] [expr {$cy / [llength $cluster]}]]
     set distance [expr {abs($cx / [llength $cluster] - $dx) + abs($cy / [llength $cluster] - $dy)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
@@ -266,58 +259,39 @@ dict for {name pins} [slow_clock_sinks] {
     }
     incr index
   }
-  # With one cluster, the driver keeps none: a copy takes the cluster, or the driver itself moves
-  # to the cluster's centre when the cluster holds every sink of the net.
-  set moved_driver 0
-  if {[llength $clusters] == 1} {
-    set keep -1
-    if {[llength $pins] == [llength [get_pins -of_objects [get_nets $name] -filter "direction==input"]]} {
-      set moved_driver 1
-    }
-  }
   lappend touched_nets [sta::sta_to_db_net [get_nets $name]]
   set sizes {}
   set index 0
   foreach cluster $clusters {
     lappend sizes [llength $cluster]
-    if {$moved_driver} {
-      $driver_inst setLocation {*}[lindex $centres $index]
-      $driver_inst setPlacementStatus PLACED
-      incr clock_moves
-    } elseif {$index != $keep} {
-      # The first free name: the ECO level's layout already holds the frozen level's copies.
-      while {[$block findInst clock_copy_$clock_name] ne "NULL" || [$block findNet clock_copy_net_$clock_name] ne "NULL"} {
-        incr clock_name
-      }
-      set copy [odb::dbInst_create $block $master clock_copy_$clock_name]
-      set net [odb::dbNet_create $block clock_copy_net_$clock_name]
+    if {$index != $keep} {
+      set copy [odb::dbInst_create $block $master clock_copy_$clock_copies]
+      set net [odb::dbNet_create $block clock_copy_net_$clock_copies]
       $net setSigType CLOCK
       [$copy findITerm A] connect [$input getNet]
       [$copy findITerm Y] connect $net
+      set cx 0
+      set cy 0
       foreach pin $cluster {
         set sink [sta::sta_to_db_pin $pin]
         $sink disconnect
         $sink connect $net
+        lassign [[$sink getInst] getLocation] x y
+        incr cx $x
+        incr cy $y
       }
-      $copy setLocation {*}[lindex $centres $index]
+      $copy setLocation [expr {$cx / [llength $cluster]}] [expr {$cy / [llength $cluster]}]
       $copy setPlacementStatus PLACED
       incr clock_copies
     }
     incr index
   }
-  if {$moved_driver} {
-    set fate "moving to their centre"
-  } elseif {$keep < 0} {
-    set fate "keeping none"
-  } else {
-    set fate "keeping cluster [expr {$keep + 1}]"
-  }
-  set line [format "%s, %d sinks over %d ps, in clusters of %s, the driver %s %s" \
-    $name [llength $pins] $clock_slew_limit [join $sizes ,] [$driver_inst getName] $fate]
+  set line [format "%s, %d sinks over %d ps, in clusters of %s, the driver %s keeping cluster %d" \
+    $name [llength $pins] $clock_slew_limit [join $sizes ,] [$driver_inst getName] [expr {$keep + 1}]]
   puts "Clock sinks: $line"
   lappend clock_report $line
 }
-puts "Clock sinks: $clock_copies copies of clock buffers, $clock_moves clock buffers moved"
+puts "Clock sinks: $clock_copies copies of clock buffers"
 
 legalize_changed_cells $routed
 check_placement
@@ -356,7 +330,7 @@ foreach line $clock_report {
 foreach line $split_report {
   puts $handle "long_wire $line"
 }
-foreach {key value} [list clock_copies $clock_copies clock_moves $clock_moves long_wire_nets [dict size $long_nets] buffers $buffers cells_changed $changed \
+foreach {key value} [list clock_copies $clock_copies long_wire_nets [dict size $long_nets] buffers $buffers cells_changed $changed \
     nets_unrouted [dict size $dirty_nets]] {
   puts [format "%-22s %s" $key $value]
   puts $handle "$key $value"
