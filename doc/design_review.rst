@@ -192,7 +192,7 @@ A reading of release 1.0's records and of its rebuild found three more, on the m
      - Each chain keeps the flops behind one clock gate together. The clock tree stage found 1,245 hold endpoints against 2,886.
      - the clock tree stage of the release 1.1 build, and on both its routed levels the scan shift simulation through all nine chains and the scan DEF's read-back, which passed (record "Release 1.1 build")
 
-The recorded sign-off runs of the release 1.1 build found one more, and its rebuild two more, which hold release 1.1 back.
+The recorded sign-off runs of the release 1.1 build found one more, and its rebuild four more, which held release 1.1 back.
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +209,18 @@ The recorded sign-off runs of the release 1.1 build found one more, and its rebu
    * - On the rebuild of `fpa`, setup at SS missed by 54.3 ps after the routed timing stage, on all 64 enables of the age tracker's head clock gates and no other endpoint: their paths run through one net of 82 loads whose extracted wire delay to its far loads was 83 ps on the router's first pass, where the timing stage judges, and 135 ps on the repaired route, after which only swaps of Vt were made. A cell of a faster Vt does not mend a wire.
      - serious
      - A long-wire stage after the router's repair passes, on their extraction: a signal net on a path under 10 ps at SS whose wire delay to a load is over 60 ps has its loads clustered by location, one cluster for every 16 loads or part of 16 (k-means, which caps no cluster: `fpa`'s net had one of 19), each cluster behind a buffer at its centre; hold misses take a delay cell; only the new cells' nets lose their wires, and an incremental pass and the repair passes route them. Both levels run it.
-     - the flow's extraction of the rebuild: setup -82.5 ps before the stage, -8.5 ps after it, +10.4 ps after the routed timing stage; `signoff` slack on that layout passed, +10.4 ps at SS (record "Release 1.1 rebuild"). On the ECO level the stage split two nets; its sign-off has not run.
+     - the flow's extraction of the rebuild: setup -82.5 ps before the stage, -8.5 ps after it, +10.4 ps after the routed timing stage; `signoff` slack on that layout passed, +10.4 ps at SS (record "Release 1.1 rebuild"). On the ECO level the stage split two nets and setup reached +10.2 ps after the routed timing stage; that layout's sign-off failed `clocks` (two rows below).
    * - `signoff` clocks failed on the rebuild's `fpa` with the long-wire stage: 18 register clock pins at up to 69.4 ps at TT against 60 ps, every sink of the clock buffer that the timing stage had put at their centre on the first pass's estimate (93.6 to 96.7 ps at SS on the repaired route).
      - serious
      - The long-wire stage also reads every register clock pin at SS: the pins over 60 ps are clustered by location per net, one cluster for every 6 pins or part of 6, and each cluster but the driving buffer's own gets a copy of that buffer at its centre, fed from the same net, so that no sink gets another stage from the root.
      - `signoff` clocks on the rebuild's `fpa` with the clock sinks shared out: passed, 50.7 ps at TT (record "Release 1.1 rebuild")
+   * - On the rebuild's ECO level, the long-wire stage's incremental route did not converge: 1,707 violations after its incremental pass and 1,607 after the first repair pass, 426 of them M1 spacing that no pass cleared. The ECO layout is read back from DEF onto the updated kit's LEF, DEF holds no route guides, and the rebased database had guides on 11 of its 67,665 signal nets. The router's repair passes route a net again only within its guides.
+     - serious
+     - The rebase stage copies every net's guides from the ECO route's own database, by net name and layer.
+     - the ECO level's long-wire route on the rebuild: 1,672 violations after the incremental pass, then 190, 1 and 0 (record "Release 1.1 rebuild"). No own check counts the guides.
+   * - `signoff` clocks failed on the rebuild's `fpa_eco`: two register clock pins of `clknet_3_1_0_u_persist.g_slot[6].record_clk` at 61.1 ps at TT against 60 ps. The long-wire stage had found them over 60 ps at SS, but they made up a single cluster, which its rule left to their driver, so it changed nothing there.
+     - serious
+     - The ECO level's last stage gives the driving buffer of each register clock pin over 64 ps at SS its faster twin, of the same outline and pins, before its setup rounds. A copy of the driver at the slow sinks' centre, fed from the driver's input net, was tried first: it made the gated trees behind that net later, and hold at FF fell to -26.9 ps.
+     - `signoff run signoff/fpa_eco.toml --only clocks,slack,electrical` on the ECO level's layout of dec2090, which is no sign-off: clocks passed, with the same pin at 59.6 ps at TT, 0.4 ps under the limit (record "Release 1.1 rebuild"). The level's full sign-off run has not run on that layout.
 
 Raised without a failing case, and settled in the interface specification: writebacks in flight at an activation (writebacks always proceed), the drain's wait (8 cycles after allocation against the directory's 4-cycle table contract), stamp wrap (ages are compared modulo 2^16), completion kinds 2 and 3 (counted and dropped), clearing the enable in mid-traffic (held tokens and slots finish normally), late acknowledgments after a reset (the network's ordering contract), a synchronizer's first stage feeding a scan successor (no chain ends there), and the ECO's margins (judged after the first layout).

@@ -150,7 +150,7 @@ Setup and hold at the inputs come out exact. The models' latest clock-to-output 
 
 So the buffer's delay from no load to its wire's load is counted once more than it occurs. That is about 12 ps at SS. Every timed output is driven by a BUFx2 port buffer beside its pin, so every output shows about the same gap. A top that reads the models sees each output that much late. That costs its setup and does not hide a hold miss.
 
-The release models had the late arc alone, so a top saw each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That was hold margin a top would count but did not have, and it is what the early arc removes. On the routed views of the release 1.1 build (record "Release 1.1 build"), which is not signed off, all 19 checks passed on each level, and the largest differences were:
+The release models had the late arc alone, so a top saw each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That was hold margin a top would count but did not have, and it is what the early arc removes. On the routed views of release 1.1's build (record "Release 1.1 rebuild": `fpa` at 23f6ee5, and the ECO level's layout of e67c4d8, which then failed sign-off's clock slew by 1.1 ps and was laid out again), all 19 checks passed on each level, and the largest differences were:
 
 .. list-table::
    :header-rows: 1
@@ -160,19 +160,19 @@ The release models had the late arc alone, so a top saw each output arrive at it
      - early, `fpa` and `fpa_eco`
      - early arc ahead of the late one, `fpa`
    * - SS
-     - +11.5 and +11.5 ps
-     - -0.59 and -0.60 ps
-     - 21.6 to 57.4 ps
+     - +12.49 and +12.54 ps
+     - -0.34 and -0.39 ps
+     - 21.4 to 48.2 ps
    * - TT
-     - +7.5 and +7.5 ps
-     - -0.47 and -0.50 ps
-     - 13.7 to 33.8 ps
+     - +8.01 and +8.03 ps
+     - -0.32 and -0.33 ps
+     - 14.2 to 30.3 ps
    * - FF
-     - +5.3 and +5.3 ps
-     - -0.28 and -0.32 ps
-     - 9.7 to 22.8 ps
+     - +5.50 and +5.52 ps
+     - -0.25 and -0.25 ps
+     - 10.1 to 21.8 ps
 
-Setup and hold at the inputs agreed within 0.01 ps at every corner. Writing the three models of `fpa` took 28 minutes on the routed SPEF (the whole of `make views`, with its checks, 35 minutes against 5 in release 1.0), because the SPEF is read again before each load of the index is timed.
+Setup and hold at the inputs agreed within 0.01 ps at every corner. Writing and checking the views took 1,110 s for `fpa` and 957 s for `fpa_eco` on that build (35 minutes for `fpa` on the release 1.1 build, against 5 in release 1.0), because the SPEF is read again before each load of the index is timed.
 
 On a copy of the clock tree stage's database (`4_cts`), with the placement estimate and propagated clocks, the checks gave the figures below. The column "before" times the same models with their early arcs taken out.
 
@@ -244,4 +244,4 @@ Every `dir_` input is registered at the edge and every `dir_` output comes from 
 Kit-update ECO
 --------------
 
-The kit update bans the 4- and 5-input AOI and OAI gates in every Vt and five SLVT inverters and buffers ("Kit update"). The frozen synthesized netlist holds such gates (AOI211x1, AOI221x1, AOI22x1 and OAI22x1, in LVT and RVT), and timing repair after placement adds none, since those cells are barred from it. The ECO replaces each banned gate by its AND-OR or OR-AND twin and an inverter, and a banned SLVT inverter or buffer by its LVT twin of the same outline, so it leaves no banned instance. It then repairs timing on the updated rules with at most 3% of the other instances added, removed or resized, and reroutes the changed nets. The regfile placement, the pins and the power grid do not change. `make check-eco` reports the banned-instance count before and after, the changed share, and the worst-slack change that the capacitance update alone causes on the frozen layout; the hand-off note gives those figures for the release build.
+The kit update bans the 4- and 5-input AOI and OAI gates in every Vt and five SLVT inverters and buffers ("Kit update"). The frozen layout holds such gates: 1,599 in release 1.1, most of them AOI22x1 and OAI22x1 in RVT, and six in SLVT (`make check-eco` lists them by master). The ECO replaces each banned gate by its AND-OR or OR-AND twin and an inverter, and a banned SLVT inverter or buffer by its LVT twin of the same outline, so it leaves no banned instance. It then repairs timing on the updated rules with at most 3% of the other instances added, removed or resized, and routes every signal net again from the ECO's global route. The regfile placement, the pins and the power grid do not change. `make check-eco` reports the banned-instance count before and after, the changed share, and the worst-slack change that the capacitance update alone causes on the frozen layout; the hand-off note gives those figures for release 1.1's build.

@@ -198,7 +198,7 @@ The core is 2.16 um inside the die on every side.
 
 The slice's process and voltage monitor sits off centre. Its keep-out is placed by the block outline, which the top sees as the die: 20% of the die width by 25% of its height, centred 35% in from the west edge and 40% up from the south edge. In die coordinates it spans x 44.456 to 80.020 um and y 36.680 to 70.025 um (35.564 x 33.345 um, centred at 62.238, 53.352 um), and cells stay a further 2 um away. The flow snaps the box and its halo outward to the site and row grid, so the M1 to M3 obstruction spans x 44.442 to 80.028 um and y 36.450 to 70.200 um, and the rows and the placement blockage end at x 42.444 and 82.026 um and y 34.560 and 72.090 um. The keep-out is a hard placement blockage and a routing blockage on M1 to M3, and the power rails stop at the edge of its halo.
 
-The starting utilization with this keep-out was 52.20% of the core less the keep-out and its halo, and 49.17% of the whole core (floorplan of commit c6b5695). The RTL change for the stamp wrap run then added 157 um2 of cells, so release 1.0 starts at 52.95% and 49.87%, a miss of the 52% target that it lists as open. From release 1.1 on, synthesis keeps the fractional-drive `XOR2`, `XNOR2`, `AOI21` and `OAI21` cells, and the same outline starts at 49.98% and 47.10% (commit a681615). The floorplan check fails a start over 52.00%. An earlier floorplan took the keep-out's fractions of the core rather than the die, which left strips 1.07 um wide on its west side and 0.85 um on its south side open to M1 to M3 and put rows in about 1 um of the halo. The outline stayed as frozen.
+The starting utilization with this keep-out was 52.20% of the core less the keep-out and its halo, and 49.17% of the whole core (floorplan of commit c6b5695). The RTL change for the stamp wrap run then added 157 um2 of cells, so release 1.0 starts at 52.95% and 49.87%, a miss of the 52% target that it lists as open. From release 1.1 on, synthesis keeps the fractional-drive `XOR2`, `XNOR2`, `AOI21` and `OAI21` cells, and the same outline starts at 50.12% and 47.23% with the RTL of release 1.1 (record "Release 1.1 rebuild"). The floorplan check fails a start over 52.00%. An earlier floorplan took the keep-out's fractions of the core rather than the die, which left strips 1.07 um wide on its west side and 0.85 um on its south side open to M1 to M3 and put rows in about 1 um of the halo. The outline stayed as frozen.
 
 .. list-table::
    :header-rows: 1

@@ -321,10 +321,133 @@ From its report: setup +10.4 ps at SS in `func` (`u_age.update_select[51]_reg` t
 
 The ECO level started beside it on that layout: the kit update (49 s), the netlist and the ECO, and the ECO route, which routed every signal net again from its guides and ended with no violation. On its extraction setup at SS was -65.9 ps and hold +19.6 and +4.0 ps. Its long-wire stage split `net9714` (120.4 ps, 77 loads, five clusters) and `net10983` (110.7 ps, 63 loads, four clusters), put no hold delay cell, and found four register clock pins over 60 ps at SS on three nets, each net's pins in one cluster, which their own driver keeps, so it copied no clock buffer: 14 nets for the incremental route. Its incremental pass left 1,707 violations and the first repair pass 1,607, where `fpa`'s had gone from 1,563 to 135; the build was stopped there, at the end of the session's time, with the ECO level's layout unfinished and its long-wire route not saved.
 
+The ECO level's long-wire route with guides
+-------------------------------------------
+
+The ECO layout is read back from DEF onto the updated kit's LEF (`flow/eco_rebase.tcl`), and DEF holds no route guides. On the build, `5_route_split.odb` of the ECO level had guides on 11 of its 67,665 signal nets, the long-wire stage's new nets alone, where `fpa`'s had them on 66,030 of 66,048. The router's repair passes route a net again only within its guides, which is why the passes that cleared `fpa`'s violations left the ECO level's: 426 M1 spacing violations stood through the first repair pass, and 983 on M2.
+
+Commit e67c4d8 has the rebase stage copy every net's guides from the ECO route's own database, `5_eco.odb`, by net name and layer (779,031 guides on 67,638 nets), and adds that database to the stage's stamp. The ECO level resumed from its route on this build (`make build/flow/fpa_eco/5_route_split_routed.odb`, then `make eco-finish`), at that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (e67c4d8)
+     - Time
+     - Result
+   * - rebase, with the guides
+     - 32 s
+     - 779,031 guides on 67,638 nets
+   * - extraction of the ECO route
+     - 119 s
+     - 67,442 cells, 8,868.4 um2; setup -65.9 ps at SS, hold +19.6 and +4.0 ps, as before
+   * - long wires, hold and clock sinks
+     - 99 s
+     - as before: `net9714` (77 loads in clusters of 11, 15, 10, 10 and 31) and `net10983` (63 loads in clusters of 10, 16, 14 and 23), no hold delay cell, four clock pins over 60 ps at SS on three nets, each net's in one cluster that its driver keeps; 9 cells changed, 14 nets without wires
+   * - incremental route
+     - 3,118 s
+     - 1,672 violations after the incremental pass, then 190, 1 and 0
+   * - extraction
+     - 105 s
+     - 67,451 cells, 8,869.4 um2, 2.84% SLVT; setup -8.9 ps, hold +19.7 and +4.0 ps
+   * - routed timing stage
+     - 123 s
+     - 4 hold swaps, then 85 setup swaps in four rounds, the fifth swapping none: setup +10.2 ps at SS, hold +19.7 and +5.1 ps, 2.93% SLVT; the worst load slew 282.0 ps at SS
+   * - ECO routed setup stage
+     - 90 s
+     - no endpoint under its margin, nothing swapped
+   * - fill and streaming
+     - 222 s
+     - setup +10.2 ps, hold +19.7 and +5.1 ps on the flow's extraction
+
+The clustering sets the count of clusters from the size (16 loads, or 6 clock pins) and then groups by k-means, which caps no cluster: `net9714` had one of 31 loads, as `fpa`'s `net9535` had one of 19. Commit 969b9d9 says so in the stage's comments, which had said "at most 16 a cluster"; it changes no command, and both levels' stages from the long-wire stage on ran with the file as it was before it.
+
+The ECO level's clock sinks
+---------------------------
+
+`make signoff-eco-checks RECORD=--record` then ran on that layout, at e67c4d8. The ECO level's views (957 s, 19 of 19 checks), its ECO check (6 of 6: 1,599 banned instances in the frozen layout and none left, 815 of 65,844 other instances changed, 1.24%, and the capacitance update alone taking setup at SS from +10.4 to -21.8 ps), its scan shift simulation (171 s) and its floorplan check (54 s, 13 of 13) passed. Its sign-off run passed lock, placement, size, structure, design, equiv, grid, crossings, frozen, electrical, parasitics, slack, corners, lvs, coverage, macros, bench, exceptions, constrained, sdc, routing, power, ir, drc and rtl, and failed clocks::
+
+    FAIL  clocks       14 of 16 items passed, 833 s
+            fail slew/func/TT: 61.123 ps (at most 60), u_persist.g_slot[6].class_q[1]_reg/CLK; 2 of 9438 pins over
+
+It was stopped in its mutation and gate simulation runs, since the layout had to change. On the finished layout at SS, `u_persist.g_slot[6].class_q[1]_reg` and `class_q[0]_reg` read 68.9 and 68.6 ps: two of the nine sinks of `clknet_3_1_0_u_persist.g_slot[6].record_clk`, which the `BUFx12` `clkbuf_3_1_0_u_persist.g_slot[6].record_clk` drives. The long-wire stage had found them over 60 ps at SS, and they made up one cluster, which its rule left to their driver. The same pin was `fpa`'s worst, at 50.7 ps at TT, so the ECO route's wires and the updated capacitance took it over.
+
+Commit 20861d8 gives such a single cluster to a copy of its driver at the cluster's centre, or moves the driver there when the cluster holds every sink of the net. Commit 4bc22e7 names each copy by the first free number, since the ECO level's layout already holds `fpa`'s `clock_copy_0` and `clock_copy_1`, and the first trial of 20861d8 stopped on that name. On `fpa`'s repaired route, the stage at both commits wrote a `5_route_split.odb` byte-identical to the one that `fpa`'s layout came from (sha256 f907ea01..., the hash in the next stage's stamp), so `fpa` is unchanged. The ECO level resumed from its long-wire stage at 4bc22e7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (4bc22e7)
+     - Time
+     - Result
+   * - long wires, hold and clock sinks
+     - about 100 s
+     - the same two nets split, no hold delay cell, and three copies: of `clkbuf_2_0__f_clk_regs` for `u_age.a_request_core[2]_reg`, and of the drivers of `clknet_3_1_0_u_persist.g_slot[3].record_clk` (one sink) and `clknet_3_1_0_u_persist.g_slot[6].record_clk` (two sinks); 12 cells changed, 20 nets without wires
+   * - incremental route
+     - 3,473 s
+     - 2,136 violations after the incremental pass, then 433, 19, 1, 1 and 0
+   * - extraction
+     - about 100 s
+     - 67,454 cells, 8,870.1 um2; setup -15.0 ps, hold -12.7 ps at SS and -41.5 ps at FF
+   * - routed timing stage
+     - about 120 s
+     - 28 hold swaps in five rounds, the last swapping none with four endpoints still under 5 ps, then 180 setup swaps, 216 swaps in all: setup +10.0 ps, hold +15.7 ps at SS and -26.9 ps at FF
+
+The worst hold path at FF ended at `u_persist.g_slot[3].class_q[0]_reg`, whose clock arrived at 301.5 ps against 198.2 ps at its launching register. Each copy hung on its driver's input net at the far sinks' centre, 45 um or more from the driver, and that wire made every leaf of the same net later: the gated trees of `g_slot[3]` and `g_slot[6]` and part of the register tree. The one register that moved to a copy, `u_age.a_request_core[2]_reg`, launched earlier, which took hold on its paths down too. The routed timing stage swaps twins only, and no twin is slow enough for such a miss. The run was stopped before views and sign-off, and nothing of it remains in the build.
+
+Commit dec2090 returns `flow/route_split.tcl` to its content at 969b9d9, so a driver keeps a single cluster of its slow pins again, and gives the ECO level's own last stage (`flow/eco_route_setup.tcl`) a step before its setup rounds: the driving buffer of each register clock pin over 64 ps at SS takes its faster twin, which has the same outline and pins, so no wire changes. Sign-off judges clock slew at TT, and on these pins TT read 0.87 (`fpa`) to 0.89 (the ECO level) of SS, so 64 ps at SS stands for about 57 ps at TT. At 60 ps the step would also swap `clkbuf_2_0__f_clk_regs`, a level-2 buffer of the register tree that drives eleven leaf buffers, for one sink at 61.0 ps at SS, which was under 60 ps at TT in the failed sign-off run. On `fpa` the long-wire stage at dec2090 again wrote the database that its layout came from (sha256 f907ea01...). The ECO level resumed from its long-wire stage at dec2090:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (dec2090)
+     - Time
+     - Result
+   * - extraction of the ECO route
+     - 116 s
+     - as before
+   * - long wires, hold and clock sinks
+     - 88 s
+     - as at e67c4d8: two nets split, no hold delay cell, no copy; 9 cells changed, 14 nets without wires
+   * - incremental route
+     - 2,892 s
+     - 1,672 violations after the incremental pass, then 190, 1 and 0
+   * - extraction
+     - 122 s
+     - 67,451 cells, 8,869.4 um2; setup -8.9 ps, hold +19.7 and +4.0 ps, as at e67c4d8
+   * - routed timing stage
+     - 112 s
+     - 4 hold swaps and 85 setup swaps, as at e67c4d8: setup +10.2 ps, hold +19.7 and +5.1 ps
+   * - ECO routed setup stage
+     - 86 s
+     - `clkbuf_3_1_0_u_persist.g_slot[6].record_clk` from `BUFx12_ASAP7_75t_L` to `BUFx12_ASAP7_75t_SL`, its sink `class_q[0]_reg` at 68.6 ps at SS; no setup swap needed; setup +10.2 ps, hold +19.7 and +5.1 ps
+   * - fill and streaming
+     - 195 s
+     - setup +10.2 ps, hold +19.7 and +5.1 ps on the flow's extraction
+
+The incremental route and the stages after it repeated e67c4d8's figures, swap for swap. On the finished layout our floorplan check passed 13 of 13 (67,451 instances, 2.93% SLVT) and our ECO check 6 of 6 (1,599 banned instances in the frozen layout and none left; 21 cells added, none removed and 795 resized beyond the replacements, 816 of 65,844 instances, 1.24%). `signoff run signoff/fpa_eco.toml -j 8 --only clocks,slack,electrical --out build/signoff_probe/fpa_eco`, which is no sign-off, passed all three::
+
+    PASS  electrical   13 of 13 items passed, 158 s
+    PASS  slack        36 of 36 items passed, 159 s
+    PASS  clocks       16 of 16 items passed, 581 s
+    figures: period_ns=1.111 setup_slack_ns=0.01021 hold_slack_ns=0.005086
+
+Clock slew at TT was 59.618 ps at `u_persist.g_slot[6].class_q[1]_reg/CLK`, 1.5 ps less than before the swap and 0.4 ps under the limit, so the margin is thin. Port skew at SS was 39.6 ps; setup +10.2 ps at SS (`func`) and +225.2 ps (`shift`); hold +19.7, +12.2 and +5.1 ps at SS, TT and FF. The level's views, scan shift simulation and full sign-off run have not run on this layout yet.
+
+Release runs
+------------
+
+`make signoff-release-fpa` ran on this build beside the ECO level's stages, with `fpa`'s layout of 23f6ee5 and its record of 584e929 committed. `signoff run signoff/fpa.toml --release` ended SIGNOFF PASS with 29 checks in 6,692 s, its record check among them::
+
+    PASS  gatesim      24 of 24 items passed, 6681 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fpa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI on clean checkouts of 969b9d9 and 4bc22e7 passed, in about 28 and 33 minutes beside the route. The commits after 4bc22e7 change `flow/route_split.tcl` back to its content at 969b9d9, `flow/eco_route_setup.tcl`, which CI does not run, and documents.
+
 What is left
 ------------
 
-- `fpa`: `signoff run signoff/fpa.toml --release` on this build, once its record is committed.
-- `fpa_eco`: the long-wire route again, and a reading of its violations should its repair passes stall as they did here; then the routed timing and setup stages, views, checks, `signoff run signoff/fpa_eco.toml --record`, then `--release`.
-- The clock tree still balances on the placement estimate. The long-wire stage and the routed timing stage's clock buffer swaps answer its slow sinks and far leaves after routing; sinks over 60 ps at SS that make up a single cluster keep their driver.
-- CI on a clean checkout of 23f6ee5 passed in about 41 minutes, run at low priority beside the route (function checks 1,073 s, the flow through placement 1,005 s).
+- `fpa_eco`: its views, checks and `signoff run signoff/fpa_eco.toml --record` on the layout of dec2090 (`make signoff-eco-checks RECORD=--record`), the commit of its figures, then `make signoff-release-eco`.
+- Release 1.1's tag, once both levels have passed `--release`.
+- The clock tree still balances on the placement estimate. The long-wire stage and the routed timing stage's clock buffer swaps answer its slow sinks and far leaves after routing; slow sinks that make up a single cluster keep their driver, and only the ECO level's last stage gives that driver a faster twin.
+- The routed timing stage passes a layout on with hold misses that twin swaps cannot mend; only sign-off judges them.

@@ -125,3 +125,10 @@ release-1.1-rebuild,2026-12-25,d14d897,route_split_extract (long wires split and
 release-1.1-rebuild,2026-12-25,d14d897,route_eco (eight rounds),65832,8813.3,53.62,50.50,0.0101,0.0,0.0051,,0
 release-1.1-rebuild,2026-12-25,23f6ee5,route_split_extract (long wires and clock sinks split and routed),65834,8813.5,53.62,50.50,-0.0085,-0.0478,0.0038,,0
 release-1.1-rebuild,2026-12-25,23f6ee5,route_eco (six rounds),65834,8813.5,53.62,50.50,0.0104,0.0,0.0051,,0
+release-1.1-rebuild,2026-12-25,23f6ee5,fpa_eco route_extract (every signal net routed again from its guides),67442,8868.4,53.88,50.74,-0.0659,-3.8327,0.0040,,0
+release-1.1-rebuild,2026-12-25,e67c4d8,fpa_eco route_split_extract (long wires split and routed; guides carried over),67451,8869.4,53.88,50.75,-0.0089,-0.0254,0.0040,,0
+release-1.1-rebuild,2026-12-25,e67c4d8,fpa_eco route_eco (two hold and five setup rounds),67451,8869.4,53.88,50.75,0.0102,0.0,0.0051,,0
+release-1.1-rebuild,2026-12-25,e67c4d8,fpa_eco final (signoff --record: stopped; clocks failed),67451,8869.4,53.88,50.75,0.0102,0.0,0.0051,,0
+release-1.1-rebuild,2026-12-25,4bc22e7,fpa_eco route_split_extract (three clock buffer copies; trial),67454,8870.1,53.89,50.75,-0.0150,-0.1692,-0.0415,,0
+release-1.1-rebuild,2026-12-25,4bc22e7,fpa_eco route_eco (hold not closed; trial stopped),67454,8870.1,53.89,50.75,0.0100,0.0,-0.0269,,0
+release-1.1-rebuild,2026-12-25,dec2090,fpa_eco final (signoff --only clocks slack electrical passed; not signed off),67451,8869.4,53.88,50.75,0.0102,0.0,0.0051,,0
