@@ -431,7 +431,7 @@ The incremental route and the stages after it repeated e67c4d8's figures, swap f
     PASS  clocks       16 of 16 items passed, 581 s
     figures: period_ns=1.111 setup_slack_ns=0.01021 hold_slack_ns=0.005086
 
-Clock slew at TT was 59.618 ps at `u_persist.g_slot[6].class_q[1]_reg/CLK`, 1.5 ps less than before the swap and 0.4 ps under the limit, so the margin is thin. Port skew at SS was 39.6 ps; setup +10.2 ps at SS (`func`) and +225.2 ps (`shift`); hold +19.7, +12.2 and +5.1 ps at SS, TT and FF. The level's views, scan shift simulation and full sign-off run have not run on this layout yet.
+Clock slew at TT was 59.618 ps at `u_persist.g_slot[6].class_q[1]_reg/CLK`, 1.5 ps less than before the swap and 0.4 ps under the limit, so the margin is thin. Port skew at SS was 39.6 ps; setup +10.2 ps at SS (`func`) and +225.2 ps (`shift`); hold +19.7, +12.2 and +5.1 ps at SS, TT and FF. `make eco-views` then wrote and read back the level's views on this layout, 19 of 19 checks passing (setup +10.2 ps, hold +19.6, +12.2 and +5.1 ps in `sta` at SS, TT and FF; the models' late clock-to-output up to +12.54 ps from flat timing at SS, the early arcs never later than flat), and `make check-eco-scan` shifted all nine chains (9,438 flops). The level's full sign-off run has not run on this layout yet.
 
 Release runs
 ------------
@@ -447,7 +447,7 @@ CI on clean checkouts of 969b9d9 and 4bc22e7 passed, in about 28 and 33 minutes 
 What is left
 ------------
 
-- `fpa_eco`: its views, checks and `signoff run signoff/fpa_eco.toml --record` on the layout of dec2090 (`make signoff-eco-checks RECORD=--record`), the commit of its figures, then `make signoff-release-eco`.
+- `fpa_eco`: `signoff run signoff/fpa_eco.toml --record` on the layout of dec2090 (`make signoff-eco-checks RECORD=--record`, which writes and checks the views again beside it), the commit of its figures, then `make signoff-release-eco`.
 - Release 1.1's tag, once both levels have passed `--release`.
 - The clock tree still balances on the placement estimate. The long-wire stage and the routed timing stage's clock buffer swaps answer its slow sinks and far leaves after routing; slow sinks that make up a single cluster keep their driver, and only the ECO level's last stage gives that driver a faster twin.
 - The routed timing stage passes a layout on with hold misses that twin swaps cannot mend; only sign-off judges them.

@@ -27,7 +27,7 @@ Release 1.1 carries both repairs. It also recovers cell area inside the frozen o
 Release 1.1's build is on this machine. It started from an empty build folder at commit 0f9a211 and resumed at 739fd24 for the route stage and detailed routing, at 23f6ee5 for `fpa`'s stages after the router's repair passes and for the ECO level up to its route, at e67c4d8 for the ECO level's rebase and at dec2090 for the ECO level's stages after it (record "Release 1.1 rebuild"). Since 23f6ee5, `flow/route_split.tcl` has changed only in its comments, and at dec2090 it writes a database for `fpa` byte-identical to the one that `fpa`'s layout came from. No other file that a stage of `fpa` reads has changed since. Its figures, which the `fpa` column of the table below gives:
 
 - `fpa`: routed with no violation, 65,834 instances and 8,813.5 um2 of cells, 2.07% SLVT. `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks: setup +10.4 ps at SS (`func`) and +263.4 ps (`shift`), hold +14.6, +12.3 and +5.1 ps at SS, TT and FF, clock slew 50.7 ps at TT, port skew 37.6 ps, IR drop 1.47%, 91.13 mW at TT on `test=workload`, DRC on 51 of 252 windows. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (its 16 items equal to `runs/signoff.csv`). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
-- `fpa_eco`: laid out again at dec2090 and not yet signed off. Routed with no violation, 67,451 instances and 8,869.4 um2 of cells, 2.93% SLVT; on the flow's extraction setup +10.2 ps at SS and hold +19.7 and +5.1 ps at SS and FF. Our floorplan check (13 of 13) and ECO check (6 of 6: 1,599 banned instances replaced and none left, 816 of 65,844 other instances changed, 1.24%) passed on it. `signoff run signoff/fpa_eco.toml --only clocks,slack,electrical`, which is no sign-off, passed: clock slew 59.6 ps at TT against 60 ps, port skew 39.6 ps, setup +10.2 ps at SS, hold +19.7, +12.2 and +5.1 ps at SS, TT and FF. Its views, scan shift simulation and full sign-off run have not run on this layout, and `fpa_eco`'s rows in `runs/signoff.csv` are still release 1.0's.
+- `fpa_eco`: laid out again at dec2090 and not yet signed off. Routed with no violation, 67,451 instances and 8,869.4 um2 of cells, 2.93% SLVT; on the flow's extraction setup +10.2 ps at SS and hold +19.7 and +5.1 ps at SS and FF. Its views read back (19 of 19 checks), and our floorplan check (13 of 13), ECO check (6 of 6: 1,599 banned instances replaced and none left, 816 of 65,844 other instances changed, 1.24%) and scan shift simulation (nine chains) passed on it. `signoff run signoff/fpa_eco.toml --only clocks,slack,electrical`, which is no sign-off, passed: clock slew 59.6 ps at TT against 60 ps, port skew 39.6 ps, setup +10.2 ps at SS, hold +19.7, +12.2 and +5.1 ps at SS, TT and FF. Its full sign-off run has not run on this layout, and `fpa_eco`'s rows in `runs/signoff.csv` are still release 1.0's.
 
 Earlier builds of release 1.1 are in the records "Release 1.1 build" (the RTL before the repairs: `signoff` electrical failed on both levels) and "Release 1.1 rebuild" (a build on an earlier machine that stopped with it, and this machine's first routes).
 
@@ -37,12 +37,12 @@ Closed on release 1.1's build (`make model`, the message and pipeline models and
 
 - every bench run passes, with 99.3% of lines and 98.3% of branches covered and every mutant caught (30 of 30, 20 of 20 in control logic),
 - the floorplan check on both routed levels: monitor keep-out in die coordinates with every M1 to M3 shape tested, pins, macros, scan chains, routing layers, SLVT share, the starting utilization under 52%, and the instance count against the corrected size plan,
-- the scan shift simulation through all nine chains of both levels, and the four-state reset check. The ECO level's ran on its layout of e67c4d8, whose stages the layout of dec2090 repeated swap for swap, with one clock buffer's Vt more,
-- the hand-off views of both levels and their read-back checks, the scan DEF and the early clock-to-output arcs among them; the ECO level's, too, on its layout of e67c4d8. The models' late clock-to-output has a known cause: the model writer counts the port buffer's delay into its own wire twice ("Integration notes", section "Checks of the views").
+- the scan shift simulation through all nine chains of both levels, and the four-state reset check,
+- the hand-off views of both levels and their read-back checks, the scan DEF and the early clock-to-output arcs among them. The models' late clock-to-output has a known cause: the model writer counts the port buffer's delay into its own wire twice ("Integration notes", section "Checks of the views").
 
 Open:
 
-- release 1.1 (record "Release 1.1 rebuild", section "What is left"): the ECO level's sign-off on the layout of dec2090 (`make signoff-eco-checks RECORD=--record`), the commit of its figures to `runs/signoff.csv`, `make signoff-release-eco`, and then the tag. The ECO level's sign-off run on the layout of e67c4d8 failed `clocks`, 61.1 ps at TT against 60 ps on two pins, and the layout of dec2090 has passed our floorplan and ECO checks and `signoff --only clocks,slack,electrical`, with clock slew 59.6 ps at TT, 0.4 ps under the limit, but no full sign-off run.
+- release 1.1 (record "Release 1.1 rebuild", section "What is left"): the ECO level's sign-off on the layout of dec2090 (`make signoff-eco-checks RECORD=--record`), the commit of its figures to `runs/signoff.csv`, `make signoff-release-eco`, and then the tag. The ECO level's sign-off run on the layout of e67c4d8 failed `clocks`, 61.1 ps at TT against 60 ps on two pins, and the layout of dec2090 has passed its views' read-back, our floorplan, ECO and scan shift checks and `signoff --only clocks,slack,electrical`, with clock slew 59.6 ps at TT, 0.4 ps under the limit, but no full sign-off run.
 - release 1.0's starting utilization, 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending` at release 1.0). Release 1.1's floorplan starts at 50.12%, and the row is gone from `signoff/pending`.
 - The routed timing stage swaps twins only and passes a layout on with the hold misses that it could not mend: in the ECO level's trial of 4bc22e7 it passed -26.9 ps at FF on to the stages after it. Only sign-off judges them.
 - Hold at a top. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone (`signoff`'s guide to closing), and `fpa` keeps 5.1 ps at FF, so a top that times it flat may find hold misses of up to about 1 ps inside it ("Hand-off note").
