@@ -431,7 +431,45 @@ The incremental route and the stages after it repeated e67c4d8's figures, swap f
     PASS  clocks       16 of 16 items passed, 581 s
     figures: period_ns=1.111 setup_slack_ns=0.01021 hold_slack_ns=0.005086
 
-Clock slew at TT was 59.618 ps at `u_persist.g_slot[6].class_q[1]_reg/CLK`, 1.5 ps less than before the swap and 0.4 ps under the limit, so the margin is thin. Port skew at SS was 39.6 ps; setup +10.2 ps at SS (`func`) and +225.2 ps (`shift`); hold +19.7, +12.2 and +5.1 ps at SS, TT and FF. `make eco-views` then wrote and read back the level's views on this layout, 19 of 19 checks passing (setup +10.2 ps, hold +19.6, +12.2 and +5.1 ps in `sta` at SS, TT and FF; the models' late clock-to-output up to +12.54 ps from flat timing at SS, the early arcs never later than flat), and `make check-eco-scan` shifted all nine chains (9,438 flops). The level's full sign-off run has not run on this layout yet.
+Clock slew at TT was 59.618 ps at `u_persist.g_slot[6].class_q[1]_reg/CLK`, 1.5 ps less than before the swap and 0.4 ps under the limit, so the margin is thin. Port skew at SS was 39.6 ps; setup +10.2 ps at SS (`func`) and +225.2 ps (`shift`); hold +19.7, +12.2 and +5.1 ps at SS, TT and FF. `make eco-views` then wrote and read back the level's views on this layout, 19 of 19 checks passing (setup +10.2 ps, hold +19.6, +12.2 and +5.1 ps in `sta` at SS, TT and FF; the models' late clock-to-output up to +12.54 ps from flat timing at SS, the early arcs never later than flat), and `make check-eco-scan` shifted all nine chains (9,438 flops).
+
+The ECO level's sign-off
+------------------------
+
+`make signoff-eco-checks RECORD=--record` ran on the layout of dec2090, from a clone at 9812d67 whose stage stamps matched it, so no stage ran again. Every step passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - views (`make eco-views`)
+     - 861 s
+     - 19 of 19 checks, with the figures above
+   * - ECO check and its self-test
+     - 67 s
+     - 6 of 6, every planted fault caught
+   * - scan shift simulation
+     - 120 s
+     - nine chains, 9,438 flops
+   * - floorplan check
+     - 48 s
+     - 13 of 13
+   * - `signoff run signoff/fpa_eco.toml -j 6 --record`
+     - 6,021 s
+     - SIGNOFF PASS, 29 checks
+
+The sign-off run's last lines::
+
+    PASS  ir           2 of 2 items passed, 1441 s
+    PASS  rtl          6 of 6 items passed, 1662 s
+    PASS  mutants      2 of 2 items passed, 2052 s
+    PASS  gatesim      24 of 24 items passed, 6007 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS fpa_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are those of the probe above for clocks and slack, with clock slew 59.618 ps at TT on the same pin. IR drop was 1.34% on VDD and 1.47% on VSS, at the drain log's regfile, and power 91.39 mW at TT on `test=workload`; the DRC deck ran on 51 of 252 windows; coverage 99.3% of lines and 98.3% of branches, and 30 of 30 mutants caught (20 of 20 in control logic). The run wrote the level's 16 figures to `runs/signoff.csv`, in place of release 1.0's.
 
 Release runs
 ------------
