@@ -204,8 +204,8 @@ The recorded sign-off runs of the release 1.1 build found one more, and its rebu
      - Covered by
    * - `signoff` electrical failed on both routed levels of the release 1.1 build: pins over Liberty's 320 ps slew limit. On `fpa`, 13 pins at FF (334 ps at worst), all loads of one net, `net9001`, which a `BUFx24` from placement's repair drives to 53 loads over about 28 by 29 um: the driver's own slew is 14 ps and the rest is the wire's. On `fpa_eco`, 24 pins at SS (340 ps at worst), 7 at TT and 8 at FF, the loads of three buffers (`place10836`, `place10873`, `place10875`) that stood at up to 315 ps at SS in `fpa`, so the updated kit's capacitance took them over. On the extraction of the router's full passes, the flow's repair there (`repair_design -slew_margin 10`) found 41 slew violations and repaired 40 nets, and left `net9001` as it was, though its loads read 305 ps at SS and 327 ps at FF; nothing after it looked at slew again.
      - serious
-     - The timing stage after the router's full passes, and the ECO stage on its estimate, read every load pin's slew at SS and FF and move the loads over 272 ps (15% under the limit) behind a `BUFx6f` halfway from the driver to their centre, so that the router's repair passes route them. The routed timing stage lists every load still over 320 ps (`reports/5_route_eco.load_slew`). On a copy of the routed `fpa` the reading found 143 loads on 25 nets over 272 ps, `net9001` and the three nets that failed on `fpa_eco` among them. Not yet built to sign-off: release 1.1 waits for it.
-     - `signoff` electrical on both levels of the release 1.1 build (failed, record "Release 1.1 build"). No own check stands in.
+     - The timing stage after the router's full passes, and the ECO stage on its estimate, read every load pin's slew at SS and FF and move the loads over 272 ps (15% under the limit) behind a `BUFx6f` halfway from the driver to their centre, so that the router's repair passes route them. The routed timing stage lists every load still over 320 ps (`reports/5_route_eco.load_slew`). On a copy of the routed `fpa` the reading found 143 loads on 25 nets over 272 ps, `net9001` and the three nets that failed on `fpa_eco` among them.
+     - `signoff` electrical on both levels of the release 1.1 build (failed, record "Release 1.1 build"), and on both levels of the rebuild with the stage: passed, 13 of 13 items on each (record "Release 1.1 rebuild"). No own check stands in.
    * - On the rebuild of `fpa`, setup at SS missed by 54.3 ps after the routed timing stage, on all 64 enables of the age tracker's head clock gates and no other endpoint: their paths run through one net of 82 loads whose extracted wire delay to its far loads was 83 ps on the router's first pass, where the timing stage judges, and 135 ps on the repaired route, after which only swaps of Vt were made. A cell of a faster Vt does not mend a wire.
      - serious
      - A long-wire stage after the router's repair passes, on their extraction: a signal net on a path under 10 ps at SS whose wire delay to a load is over 60 ps has its loads clustered by location, one cluster for every 16 loads or part of 16 (k-means, which caps no cluster: `fpa`'s net had one of 19), each cluster behind a buffer at its centre; hold misses take a delay cell; only the new cells' nets lose their wires, and an incremental pass and the repair passes route them. Both levels run it.
@@ -221,6 +221,6 @@ The recorded sign-off runs of the release 1.1 build found one more, and its rebu
    * - `signoff` clocks failed on the rebuild's `fpa_eco`: two register clock pins of `clknet_3_1_0_u_persist.g_slot[6].record_clk` at 61.1 ps at TT against 60 ps. The long-wire stage had found them over 60 ps at SS, but they made up a single cluster, which its rule left to their driver, so it changed nothing there.
      - serious
      - The ECO level's last stage gives the driving buffer of each register clock pin over 64 ps at SS its faster twin, of the same outline and pins, before its setup rounds. A copy of the driver at the slow sinks' centre, fed from the driver's input net, was tried first: it made the gated trees behind that net later, and hold at FF fell to -26.9 ps.
-     - `signoff run signoff/fpa_eco.toml --only clocks,slack,electrical` on the ECO level's layout of dec2090, which is no sign-off: clocks passed, with the same pin at 59.6 ps at TT, 0.4 ps under the limit (record "Release 1.1 rebuild"). The level's full sign-off run has not run on that layout.
+     - `signoff run signoff/fpa_eco.toml --record` on the ECO level's layout of dec2090: clocks passed, with the same pin at 59.6 ps at TT, 0.4 ps under the limit, and the run ended SIGNOFF PASS (record "Release 1.1 rebuild").
 
 Raised without a failing case, and settled in the interface specification: writebacks in flight at an activation (writebacks always proceed), the drain's wait (8 cycles after allocation against the directory's 4-cycle table contract), stamp wrap (ages are compared modulo 2^16), completion kinds 2 and 3 (counted and dropped), clearing the enable in mid-traffic (held tokens and slots finish normally), late acknowledgments after a reset (the network's ordering contract), a synchronizer's first stage feeding a scan successor (no chain ends there), and the ECO's margins (judged after the first layout).

@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-`fpa` is handed over at two levels. `fpa` is the frozen block on the installed ASAP7 kit. `fpa_eco` is the same database after the kit-update ECO, on the updated kit, and it replaces `fpa` once the chip takes the update. Both keep the same outline, pins, pin order, regfile placement and power grid. The figures below come from release 1.1's build (record "Release 1.1 rebuild"), which carries the RTL repairs of the two faults listed at the end of the `fpa` section. Release 1.1 is not yet made: its `fpa` is signed off and has passed `signoff --release`, and its `fpa_eco` is not yet signed off, so the `fpa_eco` section below still gives release 1.0's level and figures. Release 1.0 is commit 6156e15, whose figures are in the record "Release build".
+`fpa` is handed over at two levels. `fpa` is the frozen block on the installed ASAP7 kit. `fpa_eco` is the same database after the kit-update ECO, on the updated kit, and it replaces `fpa` once the chip takes the update. Both keep the same outline, pins, pin order, regfile placement and power grid. The figures below come from release 1.1's build (record "Release 1.1 rebuild"), which carries the RTL repairs of the two faults listed at the end of the `fpa` section. Release 1.1 is the commit tagged `v1.1`, with both levels signed off and released. Release 1.0 is commit 6156e15, whose figures are in the record "Release build".
 
 fpa
 ---
@@ -56,9 +56,7 @@ Known faults of release 1.0, in both levels, repaired in the RTL of release 1.1 
 fpa_eco
 -------
 
-Until release 1.1's ECO level is signed off, the `fpa_eco` that is handed off is release 1.0's, from its release build (record "Release build"), with the two RTL faults above.
-
-`make eco-views` writes the same files for `fpa_eco` into `build/flow/fpa_eco/views/`, timed on the updated kit with parasitics from its rules. In release 1.0's build all 18 read-back checks passed, with the same agreement as for `fpa`: setup and hold at the inputs within 0.01 ps of flat timing, and the latest clock-to-output up to 12.5 ps late at SS, 7.8 ps at TT and 5.7 ps at FF.
+`make eco-views` writes the same files for `fpa_eco` into `build/flow/fpa_eco/views/`, timed on the updated kit with parasitics from its rules. On release 1.1's build all 19 read-back checks passed, with the same agreement as for `fpa`: setup and hold at the inputs within 0.01 ps of flat timing, the latest clock-to-output up to 12.5 ps late at SS (8.0 ps at TT, 5.5 ps at FF), each early arc never later than flat timing and at most 0.39 ps earlier, and the scan DEF equal to the chains traced in the netlist (9 chains, 9,438 flops).
 
 .. list-table::
    :header-rows: 1
@@ -66,32 +64,32 @@ Until release 1.1's ECO level is signed off, the `fpa_eco` that is handed off is
    * - Figure
      - Result
    * - banned instances in the frozen layout, and after the ECO
-     - 1,238, and none in the routed ECO level (each replaced by its twin, or its twin and an inverter)
+     - 1,599, and none in the routed ECO level (replaced by 3,195 cells: each by its twin, or its twin and an inverter)
    * - the capacitance update alone, on the frozen layout
-     - setup at SS +11.8 ps to -11.7 ps, hold at FF +5.0 ps to +3.3 ps
+     - setup at SS +10.4 ps to -21.8 ps, hold at FF +5.1 ps to +5.2 ps
    * - changes beyond the replacements
-     - 60 cells added, none removed and 537 resized, 597 of 68,671 instances (0.87%, against 3%), counting the routed timing stage's swaps (0.72% after the ECO stage alone)
+     - 21 cells added, none removed and 795 resized, 816 of 65,844 instances (1.24%, against 3%)
    * - setup, `func`, at SS, TT and FF
-     - +9.6, +193.3 and +273.5 ps
+     - +10.2, +198.2 and +296.8 ps
    * - setup, `shift`, at SS, TT and FF
-     - +150.8, +451.0 and +622.6 ps
+     - +225.2, +515.8 and +683.0 ps
    * - hold, both modes, at SS, TT and FF
-     - +14.5, +11.0 and +5.0 ps
+     - +19.7, +12.2 and +5.1 ps
    * - clock slew at TT
-     - 58.9 ps against 60 ps
+     - 59.6 ps against 60 ps
    * - clock arrival at the 319 port registers of `core_clk` (mean, and spread)
-     - 363.4 and 48.4 ps at SS, 263.9 and 34.6 ps at TT, 208.1 and 27.2 ps at FF
+     - 360.4 and 39.6 ps at SS, 262.0 and 30.4 ps at TT, 208.6 and 24.6 ps at FF
    * - static IR drop, ideal supplies on M9, each regfile at 3 mW
      - 1.34% on VDD, 1.47% on VSS
    * - power at TT on `test=workload`
-     - 92.00 mW, of which the regfiles' 3 mW each is taken as stated
+     - 91.39 mW, of which the regfiles' 3 mW each is taken as stated
    * - instances, routed
-     - 69,958 (taps, fill and macros aside)
+     - 67,451 (taps, fill and macros aside)
    * - SLVT share
-     - 2.42% (1,691 cells)
+     - 2.93% (1,974 cells)
 
-`signoff run signoff/fpa_eco.toml --record` and then `signoff run signoff/fpa_eco.toml --release` on the release build ended SIGNOFF PASS with 29 and 30 checks, among them `frozen` (ports, pins, pin order, outline, M8 and M9 unchanged), and our ECO check, floorplan check and scan shift simulation passed on the routed ECO level (record "Release build").
+`signoff run signoff/fpa_eco.toml --record` and then `signoff run signoff/fpa_eco.toml --release` on release 1.1's build ended SIGNOFF PASS with 29 and 30 checks, among them `frozen` (ports, pins, pin order, outline, M8 and M9 unchanged), and our ECO check, floorplan check and scan shift simulation passed on the routed ECO level (record "Release 1.1 rebuild").
 
-What the top must do is the same as for `fpa`. Its clock must balance to the arrival in the table above, 10.8 ps later at SS than for release 1.0's `fpa`, so a top built on `fpa`'s views must take the new ones. The ECO moves no scan flop, so the chains keep `fpa`'s order. `make eco-views` writes `fpa_eco`'s scan DEF from the ECO's own database and stops when a chain differs from `fpa`'s scan order in any flop; release 1.0's views have no scan DEF.
+What the top must do is the same as for `fpa`. Its clock must balance to the arrival in the table above, 11.4 ps later at SS than for `fpa`, so a top built on `fpa`'s views must take the new ones when it takes the update. The ECO moves no scan flop, so the chains keep `fpa`'s order. `make eco-views` writes `fpa_eco`'s scan DEF from the ECO's own database and stops when a chain differs from `fpa`'s scan order in any flop. Hold at FF is 5.1 ps, as in `fpa`, so the same margin for flat timing at a top applies.
 
-Open for release 1.0's `fpa_eco`: the starting utilization (the floorplan of release 1.0's `fpa`, 52.95%). The clock slew at TT is met with 1.1 ps to spare (58.9 ps against 60 ps).
+Nothing is open for `fpa_eco` in `signoff/pending`. The clock slew at TT is met with 0.4 ps to spare (59.6 ps against 60 ps), on a register clock pin of `u_persist.g_slot[6].class_q[1]_reg`, whose driving clock buffer the ECO level's last stage gave its faster twin.

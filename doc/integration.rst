@@ -150,7 +150,7 @@ Setup and hold at the inputs come out exact. The models' latest clock-to-output 
 
 So the buffer's delay from no load to its wire's load is counted once more than it occurs. That is about 12 ps at SS. Every timed output is driven by a BUFx2 port buffer beside its pin, so every output shows about the same gap. A top that reads the models sees each output that much late. That costs its setup and does not hide a hold miss.
 
-The release models had the late arc alone, so a top saw each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That was hold margin a top would count but did not have, and it is what the early arc removes. On the routed views of release 1.1's build (record "Release 1.1 rebuild": `fpa` at 23f6ee5, and the ECO level's layout of e67c4d8, which then failed sign-off's clock slew by 1.1 ps and was laid out again), all 19 checks passed on each level, and the largest differences were:
+The release models had the late arc alone, so a top saw each output arrive at its receivers later than it does, by up to 40.9 ps at SS, 27.6 ps at TT and 21.1 ps at FF (the early column). That was hold margin a top would count but did not have, and it is what the early arc removes. On the routed views of release 1.1's build (record "Release 1.1 rebuild": `fpa` at 23f6ee5 and `fpa_eco` at dec2090, the layouts that were signed off), all 19 checks passed on each level, and the largest differences were:
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ The release models had the late arc alone, so a top saw each output arrive at it
      - -0.25 and -0.25 ps
      - 10.1 to 21.8 ps
 
-Setup and hold at the inputs agreed within 0.01 ps at every corner. Writing and checking the views took 1,110 s for `fpa` and 957 s for `fpa_eco` on that build (35 minutes for `fpa` on the release 1.1 build, against 5 in release 1.0), because the SPEF is read again before each load of the index is timed.
+Setup and hold at the inputs agreed within 0.01 ps at every corner. Writing and checking the views took 1,110 s for `fpa` and 861 s for `fpa_eco` on that build (35 minutes for `fpa` on the release 1.1 build, against 5 in release 1.0), because the SPEF is read again before each load of the index is timed.
 
 On a copy of the clock tree stage's database (`4_cts`), with the placement estimate and propagated clocks, the checks gave the figures below. The column "before" times the same models with their early arcs taken out.
 

@@ -158,7 +158,7 @@ Running
 Results
 -------
 
-The last runs were made with rumur 2025.02.02 on two threads, by `make -C model`:
+The last runs were made with rumur 2025.02.02 on two threads, by `make -C model all broken` with two jobs at commit 9812d67 of release 1.1. The models and the reference model have not changed since release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -172,29 +172,29 @@ The last runs were made with rumur 2025.02.02 on two threads, by `make -C model`
      - as listed above
      - 5,330,822
      - 24,999,306
-     - 142 s
+     - 102 s
    * - `messages_reset`
      - `RESET_LIMIT=1 ACK_DELAY=true ACK_DEPTH=2 LINE_COUNT=1`
      - 4,530,258
      - 25,985,217
-     - 136 s
+     - 97 s
    * - `pipeline`
      - tables part
      - 99,868
      - 3,261,112
-     - 63 s
+     - 31 s
    * - `pipeline_counters`
      - `TABLES=false COUNTERS=true`
      - 14,089
      - 104,915
-     - 1 s
+     - 0 s
    * - `pipeline_ages`
      - `TABLES=false AGES=true`
      - 2,420
      - 17,538
      - 0 s
 
-Each reported "No error found" with every cover reached. The whole target took 6 min 14 s, compilation included. After the hold register replaced the repeated stamp read, the three pipeline runs were made again, on two threads beside other jobs, and the table gives their new figures. The message model did not change.
+Each reported "No error found" with every cover reached. The whole target, the broken variants and the self-test included, took 2 min 47 s with compilation. The states and rules fired are those of the runs made for release 1.0.
 
 `make -C model` also runs `python3 model/fpa_model.py --selftest`, which writes seven port traces by hand and checks each with the reference model, once as written and once with one output changed. Each must pass as written and fail when changed. The scenarios are a hold in the cycle of the token's grant, a holder's completion between two NAKs on one counter word, a stale wait-queue entry after all 16 slots were busy, the oldest transaction held until it escalates by age, two completions of one core in consecutive cycles before another core's transaction escalates, a directory NAK and a hold verdict of the oldest transaction in one cycle, and a tie inside one core (two first requests 75 cycles apart in one tick, after the tick phase was measured at an age threshold of 0) that goes to the lower ID. All seven passed, and the changed traces gave one error each.
 
@@ -273,7 +273,7 @@ Each variant clears one guard constant and must fail with the expected message, 
      - request left in effect after a core reset
      - 29,822
 
-All 15 failed as expected, each within a second. The table gives the run made after the hold register replaced the repeated stamp read. The number of states before the error varies from run to run, because two threads search at once. To check the target itself, we ran it once on a variant with no guard cleared (the ages part), and it failed as it should. In `no_owner_proceed` the two transactions stop for good, one held by the other's token and the other NAKed by the first one's slot, which is the first finding of "Design review". In `no_escalation_merge` a transaction is held by the other's token, and its directory NAK and the hold verdict of its replay both escalate it by age in one cycle, so it ends in the priority escalation and the wait queue at once.
+All 15 failed as expected, each within a second, in the run made after the hold register replaced the repeated stamp read, which the table gives, and again at commit 9812d67 of release 1.1. The number of states before the error varies from run to run, because two threads search at once. To check the target itself, we ran it once on a variant with no guard cleared (the ages part), and it failed as it should. In `no_owner_proceed` the two transactions stop for good, one held by the other's token and the other NAKed by the first one's slot, which is the first finding of "Design review". In `no_escalation_merge` a transaction is held by the other's token, and its directory NAK and the hold verdict of its replay both escalate it by age in one cycle, so it ends in the priority escalation and the wait queue at once.
 
 Findings and decisions
 ----------------------

@@ -3,6 +3,8 @@ Release 1.1 rebuild
 
 The release 1.1 build ("Release 1.1 build") was of the RTL before two repairs of commit 752b8c4: a completion of a new use of a slot owner's ID no longer clears the line's counter, and a register access acknowledged before a core reset keeps `reg_ack` until `reg_req` falls and is not performed again. Both repairs are laid out once, in a new build of both levels from an empty build folder, which also carries the load slew split of commit 65d22cd that the first build lacked.
 
+Both levels ended SIGNOFF PASS in their recorded runs and in `signoff --release` on this build: `fpa` from its layout of 23f6ee5 and `fpa_eco` from its layout of dec2090 (sections "The ECO level's sign-off" and "Release runs"). Release 1.1 is made from them.
+
 A clean clone of commit 752b8c4 started `make signoff RECORD=--record` on this machine, with eight threads for the flow and fourteen for detailed routing. The route stage stopped at its gate, and the clone was brought to commit 3ac53b3, which changes that stage alone, and `make finish` resumed from it. Commits 7be3984 to 070f057 in between changed the sign-off patience, the testbench and documents, which no stage reads.
 
 Bench and function checks
@@ -469,7 +471,7 @@ The sign-off run's last lines::
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS fpa_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its figures are those of the probe above for clocks and slack, with clock slew 59.618 ps at TT on the same pin. IR drop was 1.34% on VDD and 1.47% on VSS, at the drain log's regfile, and power 91.39 mW at TT on `test=workload`; the DRC deck ran on 51 of 252 windows; coverage 99.3% of lines and 98.3% of branches, and 30 of 30 mutants caught (20 of 20 in control logic). The run wrote the level's 16 figures to `runs/signoff.csv`, in place of release 1.0's.
+Its figures are those of the probe above for clocks and slack, with clock slew 59.618 ps at TT on the same pin. IR drop was 1.34% on VDD and 1.47% on VSS, at the drain log's regfile, and power 91.39 mW at TT on `test=workload`; the DRC deck ran on 51 of 252 windows; coverage 99.3% of lines and 98.3% of branches, and 30 of 30 mutants caught (20 of 20 in control logic). The run wrote the level's 15 figures to `runs/signoff.csv`, in place of release 1.0's.
 
 Release runs
 ------------
@@ -480,12 +482,18 @@ Release runs
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS fpa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-CI on clean checkouts of 969b9d9 and 4bc22e7 passed, in about 28 and 33 minutes beside the route. The commits after 4bc22e7 change `flow/route_split.tcl` back to its content at 969b9d9, `flow/eco_route_setup.tcl`, which CI does not run, and documents.
+`make signoff-release-eco` then ran on the ECO level's layout of dec2090, from the clone at af96df9, which commits that level's record. `signoff run signoff/fpa_eco.toml --release` ended SIGNOFF PASS with 30 checks in 6,153 s, its record check among them, with each of the 15 figures equal to the committed one::
+
+    PASS  gatesim      24 of 24 items passed, 6140 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fpa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI on clean checkouts of 969b9d9 and 4bc22e7 passed, in about 28 and 33 minutes beside the route, and on af96df9 in about 24 minutes beside the ECO level's release run. The commits after 4bc22e7 change `flow/route_split.tcl` back to its content at 969b9d9, `flow/eco_route_setup.tcl`, which CI does not run, and documents.
 
 What is left
 ------------
 
-- `fpa_eco`: `signoff run signoff/fpa_eco.toml --record` on the layout of dec2090 (`make signoff-eco-checks RECORD=--record`, which writes and checks the views again beside it), the commit of its figures, then `make signoff-release-eco`.
-- Release 1.1's tag, once both levels have passed `--release`.
+- The ECO level's clock slew at TT is met with 0.4 ps to spare.
 - The clock tree still balances on the placement estimate. The long-wire stage and the routed timing stage's clock buffer swaps answer its slow sinks and far leaves after routing; slow sinks that make up a single cluster keep their driver, and only the ECO level's last stage gives that driver a faster twin.
 - The routed timing stage passes a layout on with hold misses that twin swaps cannot mend; only sign-off judges them.

@@ -134,3 +134,4 @@ release-1.1-rebuild,2026-12-25,4bc22e7,fpa_eco route_eco (hold not closed; trial
 release-1.1-rebuild,2026-12-25,dec2090,fpa_eco final (signoff --only clocks slack electrical passed; not signed off),67451,8869.4,53.88,50.75,0.0102,0.0,0.0051,,0
 release-1.1-rebuild,2026-12-25,00a7586,fpa_eco views and scan shift on the layout of dec2090 (19 of 19; nine chains),67451,8869.4,53.88,50.75,0.0102,0.0,0.0051,,0
 release-1.1-rebuild,2026-12-26,9812d67,fpa_eco final (signoff --record: SIGNOFF PASS; views 19 of 19; our checks passed),67451,8869.4,53.88,50.75,0.0102,0.0,0.0051,,0
+release-1.1-rebuild,2026-12-26,af96df9,fpa_eco final (signoff --release: SIGNOFF PASS with 30 checks),67451,8869.4,53.88,50.75,0.0102,0.0,0.0051,,0

@@ -6,7 +6,7 @@
 
 ## Status
 
-Release 1.0 is commit 6156e15, with both levels signed off and released (record "Release build"). Release 1.1 is built on main and is not yet made: its `fpa` is signed off and has passed `signoff --release`, while its `fpa_eco` is laid out again and not yet signed off.
+Release 1.1 is the commit tagged `v1.1`, with both levels signed off and released from one build (record "Release 1.1 rebuild"). Release 1.0 is commit 6156e15, with both levels signed off and released (record "Release build").
 
 Release 1.0's RTL has two faults, both repaired on main at commit 752b8c4 (both listed in "Design review"):
 
@@ -24,52 +24,53 @@ Release 1.1 carries both repairs. It also recovers cell area inside the frozen o
 - After the router's repair passes, a stage reads the repaired route's extraction and splits each long wire on a failing setup path among buffers near its loads, shares out register clock pins over 60 ps at SS among copies of their driving buffer, and puts a delay cell on each hold miss; the new cells' nets are routed incrementally.
 - The ECO level's rebase onto the updated kit's LEF carries the ECO route's guides over, so that the router's repair passes can route its nets again.
 
-Release 1.1's build is on this machine. It started from an empty build folder at commit 0f9a211 and resumed at 739fd24 for the route stage and detailed routing, at 23f6ee5 for `fpa`'s stages after the router's repair passes and for the ECO level up to its route, at e67c4d8 for the ECO level's rebase and at dec2090 for the ECO level's stages after it (record "Release 1.1 rebuild"). Since 23f6ee5, `flow/route_split.tcl` has changed only in its comments, and at dec2090 it writes a database for `fpa` byte-identical to the one that `fpa`'s layout came from. No other file that a stage of `fpa` reads has changed since. Its figures, which the `fpa` column of the table below gives:
+Release 1.1's build is on this machine. It started from an empty build folder at commit 0f9a211 and resumed at 739fd24 for the route stage and detailed routing, at 23f6ee5 for `fpa`'s stages after the router's repair passes and for the ECO level up to its route, at e67c4d8 for the ECO level's rebase and at dec2090 for the ECO level's stages after it (record "Release 1.1 rebuild"). Since 23f6ee5, `flow/route_split.tcl` has changed only in its comments, and at dec2090 it writes a database for `fpa` byte-identical to the one that `fpa`'s layout came from. No other file that a stage of `fpa` reads has changed since. Its figures, which the table below gives:
 
 - `fpa`: routed with no violation, 65,834 instances and 8,813.5 um2 of cells, 2.07% SLVT. `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks: setup +10.4 ps at SS (`func`) and +263.4 ps (`shift`), hold +14.6, +12.3 and +5.1 ps at SS, TT and FF, clock slew 50.7 ps at TT, port skew 37.6 ps, IR drop 1.47%, 91.13 mW at TT on `test=workload`, DRC on 51 of 252 windows. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (its 16 items equal to `runs/signoff.csv`). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
-- `fpa_eco`: laid out again at dec2090 and not yet signed off. Routed with no violation, 67,451 instances and 8,869.4 um2 of cells, 2.93% SLVT; on the flow's extraction setup +10.2 ps at SS and hold +19.7 and +5.1 ps at SS and FF. Its views read back (19 of 19 checks), and our floorplan check (13 of 13), ECO check (6 of 6: 1,599 banned instances replaced and none left, 816 of 65,844 other instances changed, 1.24%) and scan shift simulation (nine chains) passed on it. `signoff run signoff/fpa_eco.toml --only clocks,slack,electrical`, which is no sign-off, passed: clock slew 59.6 ps at TT against 60 ps, port skew 39.6 ps, setup +10.2 ps at SS, hold +19.7, +12.2 and +5.1 ps at SS, TT and FF. Its full sign-off run has not run on this layout, and `fpa_eco`'s rows in `runs/signoff.csv` are still release 1.0's.
+- `fpa_eco`: laid out again at dec2090. Routed with no violation, 67,451 instances and 8,869.4 um2 of cells, 2.93% SLVT. `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks: setup +10.2 ps at SS (`func`) and +225.2 ps (`shift`), hold +19.7, +12.2 and +5.1 ps at SS, TT and FF, clock slew 59.6 ps at TT, port skew 39.6 ps, IR drop 1.47%, 91.39 mW at TT on `test=workload`, DRC on 51 of 252 windows. `signoff run signoff/fpa_eco.toml --release` on the same build then ended SIGNOFF PASS with 30 checks, the record check among them (its 15 figures equal to `runs/signoff.csv`). Its views read back (19 of 19 checks), and our floorplan check (13 of 13), ECO check (6 of 6: 1,599 banned instances replaced and none left, 816 of 65,844 other instances changed, 1.24%) and scan shift simulation (nine chains) passed on it.
 
 Earlier builds of release 1.1 are in the records "Release 1.1 build" (the RTL before the repairs: `signoff` electrical failed on both levels) and "Release 1.1 rebuild" (a build on an earlier machine that stopped with it, and this machine's first routes).
 
 The RTL was frozen at commit a4afbcb and has changed twice since, for the failing bench run `test=stamp_wrap` (commit 8403545) and for the two faults above (commit 752b8c4). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
-Closed on release 1.1's build (`make model`, the message and pipeline models and the reference model's self-test, was last run for release 1.0 and not since the RTL repairs):
+Closed on release 1.1's build:
 
 - every bench run passes, with 99.3% of lines and 98.3% of branches covered and every mutant caught (30 of 30, 20 of 20 in control logic),
 - the floorplan check on both routed levels: monitor keep-out in die coordinates with every M1 to M3 shape tested, pins, macros, scan chains, routing layers, SLVT share, the starting utilization under 52%, and the instance count against the corrected size plan,
 - the scan shift simulation through all nine chains of both levels, and the four-state reset check,
 - the hand-off views of both levels and their read-back checks, the scan DEF and the early clock-to-output arcs among them. The models' late clock-to-output has a known cause: the model writer counts the port buffer's delay into its own wire twice ("Integration notes", section "Checks of the views").
+- the protocol: `make model`, the message and pipeline models, their 15 broken variants and the reference model's self-test, passed at commit 9812d67 ("Protocol models"); the models have not changed since release 1.0.
 
 Open:
 
-- release 1.1 (record "Release 1.1 rebuild", section "What is left"): the ECO level's sign-off on the layout of dec2090 (`make signoff-eco-checks RECORD=--record`), the commit of its figures to `runs/signoff.csv`, `make signoff-release-eco`, and then the tag. The ECO level's sign-off run on the layout of e67c4d8 failed `clocks`, 61.1 ps at TT against 60 ps on two pins, and the layout of dec2090 has passed its views' read-back, our floorplan, ECO and scan shift checks and `signoff --only clocks,slack,electrical`, with clock slew 59.6 ps at TT, 0.4 ps under the limit, but no full sign-off run.
+- The clock slew at TT on `fpa_eco` is met with 0.4 ps to spare (59.6 ps against 60 ps, on a register clock pin behind a gated leaf of `u_persist.g_slot[6]`), so a change of a few buffers there can fail it.
 - release 1.0's starting utilization, 52.95% against 52%, since the RTL change added 157 um2 of cells inside the frozen outline (listed in `signoff/pending` at release 1.0). Release 1.1's floorplan starts at 50.12%, and the row is gone from `signoff/pending`.
 - The routed timing stage swaps twins only and passes a layout on with the hold misses that it could not mend: in the ECO level's trial of 4bc22e7 it passed -26.9 ps at FF on to the stages after it. Only sign-off judges them.
-- Hold at a top. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone (`signoff`'s guide to closing), and `fpa` keeps 5.1 ps at FF, so a top that times it flat may find hold misses of up to about 1 ps inside it ("Hand-off note").
+- Hold at a top. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone (`signoff`'s guide to closing), and both levels keep 5.1 ps at FF, so a top that times either flat may find hold misses of up to about 1 ps inside it ("Hand-off note").
 - A stage's result can differ between two machines of the same kind from the same database: the route stage did at commit 0f9a211 (record "Release 1.1 rebuild", section "The rebuild on a new machine"). A build's figures hold for the machine it ran on.
 - The long-wire stage's clusters have no cap on their size: the count of clusters comes from 16 loads (6 clock pins) a cluster and k-means then groups them, so `fpa_eco`'s `net9714` had a cluster of 31 loads behind one buffer.
 - The testbench applies no core reset shorter than 3 cycles, since its reset tracking expects `dir_ready` low once `rst_n` has risen, and the interface gives no minimum width for `rst_n` ("Verification plan", section "Not checked").
 
 ## Targets and results
 
-Figures are `signoff`'s own where it measures them, and otherwise those of our scripts on the same build. The `fpa` column is release 1.1's build on main; the `fpa_eco` column is still release 1.0's (record "Release build"), since release 1.1's ECO level is not yet signed off.
+Figures are `signoff`'s own where it measures them, and otherwise those of our scripts on the same build: release 1.1's build (record "Release 1.1 rebuild").
 
-| Target | Required | `fpa` (release 1.1's build) | `fpa_eco` (release 1.0) | Source |
+| Target | Required | `fpa` | `fpa_eco` | Source |
 |---|---|---|---|---|
 | throughput | 1,000 verdicts per 1,000 cycles | 1,000 | 1,000 | bench `test=workload` in `signoff` |
 | verdict latency | at most 5 cycles | 4 cycles, every request | 4 cycles | every bench run |
-| setup at SS, 5% OCV, 33 ps uncertainty | WNS 0 | +10.4 ps (`func`), +263.4 ps (`shift`) | +9.6 ps, +150.8 ps | `signoff` slack |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS 0 | +14.6, +12.3 and +5.1 ps (both modes) | +14.5, +11.0 and +5.0 ps | `signoff` slack |
-| clock slew, port skew | 60 ps at TT, 55.6 ps | 50.7 ps, 37.6 ps at SS | 58.9 ps, 48.4 ps | `signoff` clocks |
+| setup at SS, 5% OCV, 33 ps uncertainty | WNS 0 | +10.4 ps (`func`), +263.4 ps (`shift`) | +10.2 ps, +225.2 ps | `signoff` slack |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS 0 | +14.6, +12.3 and +5.1 ps (both modes) | +19.7, +12.2 and +5.1 ps | `signoff` slack |
+| clock slew, port skew | 60 ps at TT, 55.6 ps | 50.7 ps, 37.6 ps at SS | 59.6 ps, 39.6 ps | `signoff` clocks |
 | port budgets | 390, 500, 610 ps, 45% | met; 14 exceptions, each with its reason | met, the same 14 | `signoff` constrained, exceptions, sdc |
-| SLVT share | at most 35% | 2.07% (1,365 of 65,834) | 2.42% (1,691 of 69,958) | floorplan check |
-| starting utilization | 52% | 50.12% of the core less the keep-out (47.23% of the core) | 52.95%, open at release 1.0 | floorplan check |
-| placed instances | about 50,000 | 62,187 placed and 65,834 routed, against a corrected plan of 61,500 and 67,500 within 5% | 69,958 routed | floorplan check |
+| SLVT share | at most 35% | 2.07% (1,365 of 65,834) | 2.93% (1,974 of 67,451) | floorplan check |
+| starting utilization | 52% | 50.12% of the core less the keep-out (47.23% of the core) | the floorplan of `fpa` | floorplan check |
+| placed instances | about 50,000 | 62,187 placed and 65,834 routed, against a corrected plan of 61,500 and 67,500 within 5% | 67,451 routed | floorplan check |
 | static IR drop, each SRAM at 3 mW | 2.5% per rail | 1.34% on VDD, 1.47% on VSS | 1.34%, 1.47% | `signoff` ir |
-| power | no bar | 91.13 mW at TT on `test=workload` | 92.00 mW | `signoff` power, an estimate since the regfiles have typical views only |
-| DRC, LVS | clean | pass (DRC on 51 of 252 windows) | pass | `signoff` drc, lvs |
-| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.3% branches; 30 of 30, 20 of 20 | release 1.0's RTL | `signoff` coverage, mutants |
-| kit-update ECO | no banned cell, at most 3% changed, every target met | | 1,238 banned instances replaced, none left; 0.87% changed; outline, pins and M8 and M9 unchanged | our ECO check, `signoff` frozen |
+| power | no bar | 91.13 mW at TT on `test=workload` | 91.39 mW | `signoff` power, an estimate since the regfiles have typical views only |
+| DRC, LVS | clean | pass (DRC on 51 of 252 windows) | pass (DRC on 51 of 252 windows) | `signoff` drc, lvs |
+| coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.3% branches; 30 of 30, 20 of 20 | 99.3% lines, 98.3% branches; 30 of 30, 20 of 20 | `signoff` coverage, mutants |
+| kit-update ECO | no banned cell, at most 3% changed, every target met | | 1,599 banned instances replaced, none left; 1.24% changed; outline, pins and M8 and M9 unchanged | our ECO check, `signoff` frozen |
 
 ## Building and testing
 
