@@ -1,7 +1,7 @@
 Hand-off note
 =============
 
-`fpa` is handed over at two levels. `fpa` is the frozen block on the installed ASAP7 kit. `fpa_eco` is the same database after the kit-update ECO, on the updated kit, and it replaces `fpa` once the chip takes the update. Both keep the same outline, pins, pin order, regfile placement and power grid. The figures below come from release 1.1's build (record "Release 1.1 rebuild"), which carries the RTL repairs of the two faults listed at the end of the `fpa` section. Release 1.1 is the commit tagged `v1.1`, with both levels signed off and released. Release 1.0 is commit 6156e15, whose figures are in the record "Release build".
+`fpa` is handed over at two levels. `fpa` is the frozen block on the installed ASAP7 kit. `fpa_eco` is the same database after the kit-update ECO, on the updated kit, and it replaces `fpa` once the chip takes the update. Both keep the same outline, pins, pin order, regfile placement and power grid. The figures below come from release 1.1's build (record "Release 1.1 rebuild"), which carries the RTL repairs of the two faults listed at the end of the `fpa` section. Release 1.1 is commit b94f85d, tagged `v1.1`, with both levels signed off and released. Release 1.0 is commit 6156e15, whose figures are in the record "Release build".
 
 fpa
 ---

@@ -3,7 +3,7 @@ Release 1.1 rebuild
 
 The release 1.1 build ("Release 1.1 build") was of the RTL before two repairs of commit 752b8c4: a completion of a new use of a slot owner's ID no longer clears the line's counter, and a register access acknowledged before a core reset keeps `reg_ack` until `reg_req` falls and is not performed again. Both repairs are laid out once, in a new build of both levels from an empty build folder, which also carries the load slew split of commit 65d22cd that the first build lacked.
 
-Both levels ended SIGNOFF PASS in their recorded runs and in `signoff --release` on this build: `fpa` from its layout of 23f6ee5 and `fpa_eco` from its layout of dec2090 (sections "The ECO level's sign-off" and "Release runs"). Release 1.1 is made from them.
+Both levels ended SIGNOFF PASS in their recorded runs and in `signoff --release` on this build: `fpa` from its layout of 23f6ee5 and `fpa_eco` from its layout of dec2090 (sections "The ECO level's sign-off" and "Release runs"). Release 1.1 is made from them, at commit b94f85d.
 
 A clean clone of commit 752b8c4 started `make signoff RECORD=--record` on this machine, with eight threads for the flow and fourteen for detailed routing. The route stage stopped at its gate, and the clone was brought to commit 3ac53b3, which changes that stage alone, and `make finish` resumed from it. Commits 7be3984 to 070f057 in between changed the sign-off patience, the testbench and documents, which no stage reads.
 

@@ -6,7 +6,7 @@
 
 ## Status
 
-Release 1.1 is the commit tagged `v1.1`, with both levels signed off and released from one build (record "Release 1.1 rebuild"). Release 1.0 is commit 6156e15, with both levels signed off and released (record "Release build").
+Release 1.1 is commit b94f85d, tagged `v1.1`, with both levels signed off and released from one build (record "Release 1.1 rebuild"). Release 1.0 is commit 6156e15, tagged `v1.0`, with both levels signed off and released (record "Release build").
 
 Release 1.0's RTL has two faults, both repaired on main at commit 752b8c4 (both listed in "Design review"):
 
