@@ -15,6 +15,8 @@ Release 1.0's RTL has two faults, both repaired on main at commit 752b8c4 (both 
 
 Each has a case in the testbench (in `test=review5` and `test=core_reset`) that fails on the RTL before the repair and passes after it (record "Release 1.1 rebuild").
 
+Both repairs are laid out once, in a new build of both levels from an empty build folder (record "Release 1.1 rebuild"). No ECO or metal patch of release 1.0's layout was made for them, so none stands in the tree.
+
 Release 1.1 carries both repairs. It also recovers cell area inside the frozen outline, adds two hand-off views and mends the routed layout once more after detailed routing (records "Area recovery for release 1.1", "Release 1.1 build" and "Release 1.1 rebuild"):
 
 - Synthesis keeps the fractional-drive `XOR2`, `XNOR2`, `AOI21` and `OAI21` cells, which the platform's don't-use list bans. The floorplan starts at 50.12% of the core less the keep-out against release 1.0's 52.95%.
