@@ -3716,7 +3716,8 @@ module fpa_tb;
 
   // HELD STAMP WRITES
   // The old transaction x.txn, held off line by the token of z.1, must escalate by age at a hold verdict. The
-  // token holder is then probed and must be NAKed by the slot. Returns 1 when the escalation was seen.
+  // token holder is then probed and must be NAKed by the slot. Returns 1 when the escalation was seen. Messages
+  // start with name.
   task automatic held_escalation(string name, int x, int txn, int z, bit [49:0] line, int start, output bit seen);
     wait_until(start + 540);
     expect_request(x, txn, line, 4, HOLD);
@@ -3724,12 +3725,12 @@ module fpa_tb;
     expect_request(z, 1, line, 4, NAK);
     seen = tx_vcode[ident(z, 1)] == NAK;
     if (seen) begin
-      $display("oldest_hold %s: %0d.%0d escalated by age at its hold verdict in cycle %0d; probe %0d.1 NAKed",
+      $display("%s: %0d.%0d escalated by age at its hold verdict in cycle %0d; probe %0d.1 NAKed",
                name, x, txn, tx_vcycle[ident(x, txn)], z);
       expect_request(x, txn, line, 4, PROCEED);
       wait_active(x, txn, 3000);
     end else begin
-      fail($sformatf("oldest_hold %s: no escalation by age of %0d.%0d (first requested in cycle %0d) at its hold verdict in cycle %0d; probe %0d.1 got verdict %0d",
+      fail($sformatf("%s: no escalation by age of %0d.%0d (first requested in cycle %0d) at its hold verdict in cycle %0d; probe %0d.1 got verdict %0d",
                      name, x, txn, start, tx_vcycle[ident(x, txn)], z, tx_vcode[ident(z, 1)]));
     end
 
@@ -3765,7 +3766,7 @@ module fpa_tb;
     wait_verdict(x, 0);
     $display("oldest_hold lanes: %0d.3 first requested in cycle %0d; %0d.1 completes and %0d.2 first requested in cycle %0d, %0d.0 in cycle %0d",
              x, start, x, x, m, x, m + 1);
-    held_escalation("lanes", x, 3, z, line, start, seen);
+    held_escalation("oldest_hold lanes", x, 3, z, line, start, seen);
   endtask
 
   // x.5's first request waits in bank 1's hold register while x.1's completion reads core x, and goes out in the
@@ -3797,7 +3798,7 @@ module fpa_tb;
     complete(x, 2, 0);
     $display("oldest_hold retired: %0d.5 held in cycle %0d, %0d.0 first requested in cycle %0d, %0d.5 again in cycle %0d, %0d.2 completes in cycle %0d",
              x, m, y, start, x, tx_taken[ident(x, 5)], x, tx_cpl[ident(x, 2)]);
-    held_escalation("retired", y, 0, z, line, start, seen);
+    held_escalation("oldest_hold retired", y, 0, z, line, start, seen);
   endtask
 
   // Runs after test_oldest_burst, in the same run.
@@ -3977,6 +3978,73 @@ module fpa_tb;
     expect_request(z, 1, line, 4, PROCEED);
     complete_outstanding();
     wait_cycles(LAG + 2);
+  endtask
+
+  // RECOMPUTED HEAD, CURRENT OR NOT
+  // One case for stamp bank b: x.c, of another bank, is outstanding. x.(4b + 3) is first requested in cycle f and
+  // x.c completes in cycle m, so that the recompute started by the completion finds x.(4b + 3) alone and has no first
+  // request to merge. x.(4b) is first requested in cycle m + 8, once the recompute has landed. f lies 52 cycles and
+  // m 60 cycles after a measured tick boundary, and every first request lies clear of one.
+  // - current: m = f + 8, so x.(4b + 3) lands with a stamp of the tick then running. x.(4b), of the same tick, is
+  //   then the head of x by its lower ID, and it is the slice's oldest.
+  // - not current: m = f + 264, so x.(4b + 3) lands a tick older than the tick then running. It stays the head of x,
+  //   since x.(4b) is a tick younger, and it is the slice's oldest.
+  // The slice's oldest must escalate by age at a hold verdict on a line that the token of z.1 holds, which the token
+  // holder's probe sees as a NAK. Returns 1 when the escalation was seen.
+  task automatic landed_case(int b, bit current, output bit seen);
+    int x = 59;
+    int z = 60;
+    int c = 4 * ((b + 1) % 4) + 1;
+    int l = 4 * b + 3;
+    int r = 4 * b;
+    int oldest = current ? r : l;
+    string name = current ? "current" : "not current";
+    bit [49:0] line = row(88 + b);
+    int f;
+    int m;
+    int start;
+    expect_request(x, c, row(86), 4, PROCEED);
+    while ((cycle + 2 - tick_base) % 256 != 52) wait_cycles(1);
+    f = cycle + 2;
+    m = f + (current ? 8 : 264);
+    send_at(x, l, current ? row(87) : line, 4, f, PROCEED);
+    complete_at(x, c, 0, m);
+    send_at(x, r, current ? line : row(87), 4, m + 8, PROCEED);
+    wait_verdict(x, l);
+    wait_until(m + 8);
+    wait_verdict(x, r);
+    start = tx_taken[ident(x, oldest)];
+    if (tx_taken[ident(x, l)] != f || tx_cpl[ident(x, c)] != m || tx_taken[ident(x, r)] != m + 8)
+      fail($sformatf("bench: %0d.%0d first requested in cycle %0d, %0d.%0d completed in cycle %0d, %0d.%0d first requested in cycle %0d, planned for %0d, %0d and %0d",
+                     x, l, tx_taken[ident(x, l)], x, c, tx_cpl[ident(x, c)], x, r, tx_taken[ident(x, r)], f, m, m + 8));
+    $display("oldest_landed bank %0d %s: %0d.%0d first requested in cycle %0d, %0d.%0d completes in cycle %0d, %0d.%0d first requested in cycle %0d",
+             b, name, x, l, f, x, c, m, x, r, m + 8);
+
+    // Token of z.1, a tick younger than the slice's oldest, on its line
+    wait_until(current ? start + 260 : m + 30);
+    expect_request(z, 1, line, 4, PROCEED);
+    complete(z, 1, 1);
+
+    held_escalation($sformatf("oldest_landed bank %0d %s", b, name), x, oldest, z, line, start, seen);
+  endtask
+
+  // Both cases in each stamp bank. Runs after test_oldest_current, in the same run.
+  task automatic test_oldest_landed();
+    bit seen;
+    int current_seen;
+    int older_seen;
+    configure(3, 1, 200, 1);
+    current_seen = 0;
+    older_seen = 0;
+    /* verilator unroll_disable */
+    for (int b = 0; b < 4; b++) begin
+      landed_case(b, 1, seen);
+      current_seen += int'(seen);
+      landed_case(b, 0, seen);
+      older_seen += int'(seen);
+    end
+    $display("oldest_landed: escalation by age seen in %0d of 4 banks for a current head, in %0d of 4 for an older one",
+             current_seen, older_seen);
   endtask
 
   // IDLE STRETCH
@@ -4415,11 +4483,14 @@ module fpa_tb;
   initial begin
     #1;
     if (test == "oldest") begin
+      // The longest of the short runs: its last case ends near cycle 44,600.
+      watchdog = 50000;
       test_oldest();
       test_oldest_burst();
       test_oldest_hold();
       test_oldest_tick();
       test_oldest_current();
+      test_oldest_landed();
       test_done = 1;
     end
   end
