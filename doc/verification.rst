@@ -65,7 +65,7 @@ The priority escalation is emptied when it takes its slot, so STATUS [19] is 1 o
 Runs
 ----
 
-Each run is selected by `+test=NAME`, and `+seed=N` (default 1) changes the random traffic. All of them start from both resets, so each also checks the reset deactivations and the sweep. Every run ends with `BENCH PASS` or `BENCH FAIL`. Its watchdog is 40,000 cycles, except in `test=stamp_wrap`, where it is 40,000 cycles past tick 32,800. Sign-off takes twelve runs at most, so the error inputs now run inside `test=registers`, after its own cases and a second reset, and `test=stamp_wrap` takes their place. They still run alone as `test=errors`. The twelve runs are built and run by:
+Each run is selected by `+test=NAME`, and `+seed=N` (default 1) changes the random traffic. All of them start from both resets, so each also checks the reset deactivations and the sweep. Every run ends with `BENCH PASS` or `BENCH FAIL`. Its watchdog is 40,000 cycles, except in `test=oldest`, where it is 50,000, and in `test=stamp_wrap`, where it is 40,000 cycles past tick 32,800. Sign-off takes twelve runs at most, so the error inputs now run inside `test=registers`, after its own cases and a second reset, and `test=stamp_wrap` takes their place. They still run alone as `test=errors`. The twelve runs are built and run by:
 
 .. code-block:: sh
 
@@ -118,7 +118,7 @@ The command line of each run stands beside its log under `build/signoff/fpa/benc
      - finding 9, R2 case 3, counter saturation
      - pass
    * - `test=oldest`
-     - Each core in turn as the slice's oldest while the other three cores of its group of four make first requests a tick later, in the first ticks after reset. The oldest transaction always held by a token, and always NAKed by a slot, until it escalates by age, with STATUS read while the priority escalation waits and after it takes its slot. Completions during the head recompute, and a completion with a first request of the same ID in one cycle. A directory NAK of the oldest transaction past its age while another slot holds its line, and a directory NAK and a hold verdict of the oldest transaction in one cycle. Then each of the 64 cores in turn as the slice's oldest, with every transaction ID used. Last, the tick phase is measured from the first escalation at an age threshold of 0, and every core gets two first requests in one tick, the higher ID 63 or 65 cycles before the lower, which must be the head. Then two burst cases: the slice's oldest transaction completes while its core sends first requests in every cycle (for 6 and for 28 cycles after the completion), and the next oldest, a tick younger and past its age, must escalate at a directory NAK decided 22 cycles after the completion. Last, two cases for the stamp hold registers: a held first request and one merged with it in the next cycle must leave the stamp of the core's oldest transaction (ID 3 of the same bank) alone, and a stamp written straight to the bank after its held write went out must not be overwritten by that held write later. The very last case first-requests IDs 3, 7, 11 and 15 of core 52 (lane 3 of every stamp bank) just before a tick boundary, while core 52 completes a transaction in every cycle, so their stamps stay in the hold registers past the boundary as first requests of the other lanes join them. Each of the four is a tick older than transaction 49.0 and must escalate by age in turn. After it, 57.2, the only transaction of core 57, completes in cycle m, and 57.9 is first requested in cycle m + 1, so that it is merged into the recompute that the completion started. 57.4 follows seven cycles later in the same tick and is then the core's head by its lower ID. It must escalate by age at a hold verdict, and the token holder's probe is NAKed.
+     - Each core in turn as the slice's oldest while the other three cores of its group of four make first requests a tick later, in the first ticks after reset. The oldest transaction always held by a token, and always NAKed by a slot, until it escalates by age, with STATUS read while the priority escalation waits and after it takes its slot. Completions during the head recompute, and a completion with a first request of the same ID in one cycle. A directory NAK of the oldest transaction past its age while another slot holds its line, and a directory NAK and a hold verdict of the oldest transaction in one cycle. Then each of the 64 cores in turn as the slice's oldest, with every transaction ID used. Last, the tick phase is measured from the first escalation at an age threshold of 0, and every core gets two first requests in one tick, the higher ID 63 or 65 cycles before the lower, which must be the head. Then two burst cases: the slice's oldest transaction completes while its core sends first requests in every cycle (for 6 and for 28 cycles after the completion), and the next oldest, a tick younger and past its age, must escalate at a directory NAK decided 22 cycles after the completion. Last, two cases for the stamp hold registers: a held first request and one merged with it in the next cycle must leave the stamp of the core's oldest transaction (ID 3 of the same bank) alone, and a stamp written straight to the bank after its held write went out must not be overwritten by that held write later. The very last case first-requests IDs 3, 7, 11 and 15 of core 52 (lane 3 of every stamp bank) just before a tick boundary, while core 52 completes a transaction in every cycle, so their stamps stay in the hold registers past the boundary as first requests of the other lanes join them. Each of the four is a tick older than transaction 49.0 and must escalate by age in turn. After it, 57.2, the only transaction of core 57, completes in cycle m, and 57.9 is first requested in cycle m + 1, so that it is merged into the recompute that the completion started. 57.4 follows seven cycles later in the same tick and is then the core's head by its lower ID. It must escalate by age at a hold verdict, and the token holder's probe is NAKed. Last, two cases in each stamp bank b, in which a completion of core 59 starts a recompute that finds 59.(4b + 3) alone, with no first request to merge, and 59.(4b) is first requested once the recompute has landed. When 59.(4b + 3) was first requested in the tick then running, 59.(4b) joins it in that tick and must become the head by its lower ID. When 59.(4b + 3) is a tick older, 59.(4b) must not replace it. Either way the slice's oldest must escalate by age at a hold verdict, and the token holder's probe is NAKed.
      - R2 cases 2 and 4, age tracking, pipeline model
      - pass
    * - `test=registers`
@@ -234,7 +234,7 @@ We measured with Verilator 5.046, `make -j 4` and `-O1`, as sign-off builds:
 
 The "before" figures are for the testbench as we found it, with its runs already split into separate processes. The spread of the "after" figures is the load of the shared build host (load average up to 10 on 15 cores).
 
-`test=stamp_wrap` runs 8,395,989 cycles. The others are short, and the longest of them, `test=oldest`, runs 36,160 cycles against its watchdog of 40,000. The design costs about 8.7 us of simulation per cycle, idle or not, and the run needs 2^15 ticks of 256 cycles, so it cannot be made much shorter. Sign-off gives no way to keep a run out of the mutation check: every run of the bench, and of any extra bench, counts for coverage and mutants. The mutation check times each run twice with no mutant on, and then tries the runs shortest first, so the long run is reached only by a mutant that every other run misses.
+`test=stamp_wrap` runs 8,395,989 cycles. The others are short, and the longest of them, `test=oldest`, runs about 44,570 cycles against its watchdog of 50,000. The design costs about 8.7 us of simulation per cycle, idle or not, and the run needs 2^15 ticks of 256 cycles, so it cannot be made much shorter. Sign-off gives no way to keep a run out of the mutation check: every run of the bench, and of any extra bench, counts for coverage and mutants. The mutation check times each run twice with no mutant on, and then tries the runs shortest first, so the long run is reached only by a mutant that every other run misses.
 
 We measured the function checks on our host with `-j 4`, beside place-and-route jobs of other blocks, with the testbench as it now stands and the changed RTL (`signoff run signoff/fpa.toml --only design,bench`, then `--only coverage,mutants`):
 
@@ -318,6 +318,30 @@ Two of the earlier reasons for these survivors were wrong. The owner flops of th
 
 Each change of the RTL draws some mutants afresh. Earlier draws left survivors in the first-level minimum of the find-oldest tree, in the `current` flag of one core's head, and in the hold registers of the stamp banks (lane 3's mask and stamp, and a register kept valid after its write). The runs now cover each of them, and copies of the RTL with those faults fail `test=oldest`. One more earlier survivor, `pending[61]` stuck in the pick of the next core to recompute, is not in this draw and has no run of its own. It delays one recompute by a cycle, which stays inside the find-oldest lag that the interface allows.
 
+A fault that the draw left out: the current flag of a recomputed head
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw leaves most lines of the RTL out, and a fault in one of them can pass every run. With the line that compares each bank's recomputed stamp with the tick (`stamp_current` in the age tracker's bank minimum) taken out, all twelve runs of the testbench at commit cc925cc pass. Verilator leaves the undriven flag at 0, so a recompute that lands with no first request to merge never marks its head current. A first request of the same core in the same tick with a lower transaction ID then leaves the head as it was, although the interface makes it the core's head ("Interface of the forward-progress arbiter", section "Age tracking"), so it does not escalate by age while the other transaction is outstanding. No run had that sequence: the merged case of `test=oldest` (57.9) takes the flag from the merge, and its case of two first requests in one tick for every core lands the higher ID with no first request after it.
+
+The last eight cases of `test=oldest` (see "Runs") cover the flag in each stamp bank, with both values. Copies of the RTL, each built with the testbench as sign-off builds it and run with `+test=oldest`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy of the RTL
+     - `test=oldest`
+   * - the line taken out
+     - fails with 13 errors: in the current case of every bank, no escalation by age of 59.(4b), and the token holder's probe 60.1 proceeds; AGE_ESCALATIONS reads 278 against 282
+   * - the flag stuck at 1 in every bank
+     - fails with 13 errors: in the older case of every bank, no escalation by age of 59.(4b + 3), and the probe proceeds
+   * - the flag stuck at 0 in bank 2 only
+     - fails with 4 errors, in bank 2's current case
+   * - the RTL as it stands
+     - passes with seeds 1, 2, 3 and 7, and all eight cases escalate by age
+
+With these cases, `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants` passed on the testbench of commit b5d543c: all twelve runs (100 s of simulation), 99.26% of lines (804 of 810), 98.3% of branches (347 of 353), 30 of 30 mutants caught with 2 more proved equivalent, and 20 of 20 in control logic with 2 more proved equivalent. The gate simulation of the new cases on the synthesized and final netlists has not been run: release 1.1's sign-off ran the testbench of commit b94f85d.
+
 Reference model
 ---------------
 
@@ -327,7 +351,9 @@ The model measures the tick phase from the ports alone. When a hold or NAK verdi
 
 On traces of the twelve runs with seeds 1, 2 and 3 (the testbench of commit 9454d9c built with Verilator), the model agrees with the testbench on every run, with no difference. Before the tick phase was measured, it reported 256, 216 and 237 differences in `test=oldest` after the measurement. With the order of a tie inside a core flipped in the model, it reports 77 differences on the seed-1 trace of `test=oldest`. The model compares by tick over a slightly wider span of first requests than the testbench (26 to 234 cycles after the testbench's estimate of the boundary, against 40 to 216), and found no difference there. Neither side judges the drain's table reads after a measured slot is freed.
 
-For the testbench as it now stands we checked only the seed-1 traces of the four runs that changed (`test=review2`, `test=review3`, `test=oldest` and `test=registers` with the error inputs). The model agrees on three of them. In `test=review3` it expects AGE_ESCALATIONS 0 where the design reads 1, in the case where the owner completes one cycle after its retry. The model makes no allowance there for the find-oldest lag, which permits either count. It also compares ages without the modulo 2^16, so we did not run it on `test=stamp_wrap`.
+For the testbench of commit 8403545 we checked only the seed-1 traces of the four runs that changed (`test=review2`, `test=review3`, `test=oldest` and `test=registers` with the error inputs). The model agrees on three of them. In `test=review3` it expects AGE_ESCALATIONS 0 where the design reads 1, in the case where the owner completes one cycle after its retry. The model makes no allowance there for the find-oldest lag, which permits either count. It also compares ages without the modulo 2^16, so we did not run it on `test=stamp_wrap`.
+
+For the testbench of commit b5d543c we checked the seed-1 trace of `test=oldest` only, the one run that changed: the model reports no error. On the trace of the same run on the copy of the RTL without the `stamp_current` line, it reports the four probes that proceed and AGE_ESCALATIONS reading 278 against 282, as the testbench does. The other runs' traces were not checked again.
 
 `python3 model/fpa_model.py cases` writes `tests/cases/lines.hex`, the lines used by the directed runs: 96 lines on distinct counter words, then a group of lines on one word (two on one byte, two on other bytes), and 28 more lines on distinct words. The testbench checks its own line hash against the file when it loads it.
 

@@ -26,7 +26,7 @@ Release 1.1 carries both repairs. It also recovers cell area inside the frozen o
 - After the router's repair passes, a stage reads the repaired route's extraction and splits each long wire on a failing setup path among buffers near its loads, shares out register clock pins over 60 ps at SS among copies of their driving buffer, and puts a delay cell on each hold miss; the new cells' nets are routed incrementally.
 - The ECO level's rebase onto the updated kit's LEF carries the ECO route's guides over, so that the router's repair passes can route its nets again.
 
-Release 1.1's build is on this machine. It started from an empty build folder at commit 0f9a211 and resumed at 739fd24 for the route stage and detailed routing, at 23f6ee5 for `fpa`'s stages after the router's repair passes and for the ECO level up to its route, at e67c4d8 for the ECO level's rebase and at dec2090 for the ECO level's stages after it (record "Release 1.1 rebuild"). Since 23f6ee5, `flow/route_split.tcl` has changed only in its comments, and at dec2090 it writes a database for `fpa` byte-identical to the one that `fpa`'s layout came from. No other file that a stage of `fpa` reads has changed since. Its figures, which the table below gives:
+Release 1.1's build was made on an earlier machine of this kind and is not on the present one. It started from an empty build folder at commit 0f9a211 and resumed at 739fd24 for the route stage and detailed routing, at 23f6ee5 for `fpa`'s stages after the router's repair passes and for the ECO level up to its route, at e67c4d8 for the ECO level's rebase and at dec2090 for the ECO level's stages after it (record "Release 1.1 rebuild"). Since 23f6ee5, `flow/route_split.tcl` has changed only in its comments, and at dec2090 it writes a database for `fpa` byte-identical to the one that `fpa`'s layout came from. No other file that a stage of `fpa` reads has changed since. Its figures, which the table below gives:
 
 - `fpa`: routed with no violation, 65,834 instances and 8,813.5 um2 of cells, 2.07% SLVT. `signoff run signoff/fpa.toml --record` ended SIGNOFF PASS with 28 checks: setup +10.4 ps at SS (`func`) and +263.4 ps (`shift`), hold +14.6, +12.3 and +5.1 ps at SS, TT and FF, clock slew 50.7 ps at TT, port skew 37.6 ps, IR drop 1.47%, 91.13 mW at TT on `test=workload`, DRC on 51 of 252 windows. `signoff run signoff/fpa.toml --release` on the same build then ended SIGNOFF PASS with 29 checks, the record check among them (its 16 items equal to `runs/signoff.csv`). Its views read back, and the floorplan check, the scan shift simulation and the reset check passed.
 - `fpa_eco`: laid out again at dec2090. Routed with no violation, 67,451 instances and 8,869.4 um2 of cells, 2.93% SLVT. `signoff run signoff/fpa_eco.toml --record` ended SIGNOFF PASS with 29 checks: setup +10.2 ps at SS (`func`) and +225.2 ps (`shift`), hold +19.7, +12.2 and +5.1 ps at SS, TT and FF, clock slew 59.6 ps at TT, port skew 39.6 ps, IR drop 1.47%, 91.39 mW at TT on `test=workload`, DRC on 51 of 252 windows. `signoff run signoff/fpa_eco.toml --release` on the same build then ended SIGNOFF PASS with 30 checks, the record check among them (its 15 figures equal to `runs/signoff.csv`). Its views read back (19 of 19 checks), and our floorplan check (13 of 13), ECO check (6 of 6: 1,599 banned instances replaced and none left, 816 of 65,844 other instances changed, 1.24%) and scan shift simulation (nine chains) passed on it.
@@ -34,6 +34,8 @@ Release 1.1's build is on this machine. It started from an empty build folder at
 Earlier builds of release 1.1 are in the records "Release 1.1 build" (the RTL before the repairs: `signoff` electrical failed on both levels) and "Release 1.1 rebuild" (a build on an earlier machine that stopped with it, and this machine's first routes).
 
 The RTL was frozen at commit a4afbcb and has changed twice since, for the failing bench run `test=stamp_wrap` (commit 8403545) and for the two faults above (commit 752b8c4). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
+
+The testbench has changed since release 1.1, at commit b5d543c; the RTL has not. `test=oldest` now ends with two cases in each stamp bank, on a recompute that lands a core's head with no first request to merge, once with a stamp of the running tick and once a tick older ("Verification plan", section "A fault that the draw left out: the current flag of a recomputed head"). Every run had passed on a copy of the RTL without the line that marks such a head current; that copy now fails `test=oldest` with 13 errors. On this testbench, `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants` passed: 804 of 810 lines, 347 of 353 branches, mutants 30 of 30 and 20 of 20 in control logic.
 
 Closed on release 1.1's build:
 
@@ -51,6 +53,7 @@ Open:
 - Hold at a top. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone (`signoff`'s guide to closing), and both levels keep 5.1 ps at FF, so a top that times either flat may find hold misses of up to about 1 ps inside it ("Hand-off note").
 - A stage's result can differ between two machines of the same kind from the same database: the route stage did at commit 0f9a211 (record "Release 1.1 rebuild", section "The rebuild on a new machine"). A build's figures hold for the machine it ran on.
 - The long-wire stage's clusters have no cap on their size: the count of clusters comes from 16 loads (6 clock pins) a cluster and k-means then groups them, so `fpa_eco`'s `net9714` had a cluster of 31 loads behind one buffer.
+- The gate simulation of the new cases of `test=oldest` (commit b5d543c) has not been run on either level's netlists. It needs release 1.1's build, which is not on the present machine and took 7 h 41 min to GDS for both levels (record "Release 1.1 build"). Both levels' sign-off ran the testbench of commit b94f85d.
 - The testbench applies no core reset shorter than 3 cycles, since its reset tracking expects `dir_ready` low once `rst_n` has risen, and the interface gives no minimum width for `rst_n` ("Verification plan", section "Not checked").
 
 ## Targets and results
