@@ -321,7 +321,7 @@ Each change of the RTL draws some mutants afresh. Earlier draws left survivors i
 A fault that the draw left out: the current flag of a recomputed head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The draw leaves most lines of the RTL out, and a fault in one of them can pass every run. With the line that compares each bank's recomputed stamp with the tick (`stamp_current` in the age tracker's bank minimum) taken out, all twelve runs of the testbench at commit cc925cc pass. Verilator leaves the undriven flag at 0, so a recompute that lands with no first request to merge never marks its head current. A first request of the same core in the same tick with a lower transaction ID then leaves the head as it was, although the interface makes it the core's head ("Interface of the forward-progress arbiter", section "Age tracking"), so it does not escalate by age while the other transaction is outstanding. No run had that sequence: the merged case of `test=oldest` (57.9) takes the flag from the merge, and its case of two first requests in one tick for every core lands the higher ID with no first request after it.
+The draw leaves most lines of the RTL out, so a run that catches every drawn mutant can still miss a fault in another line. One such line compares each bank's recomputed stamp with the tick (`stamp_current` in the age tracker's bank minimum), which marks a head that a recompute lands, with no first request to merge, as current. Without it, Verilator leaves the flag at 0. A first request of the same core in the same tick with a lower transaction ID then leaves the head as it was, although the interface makes it the core's head ("Interface of the forward-progress arbiter", section "Age tracking"), so it does not escalate by age while the other transaction is outstanding. The merged case of `test=oldest` (57.9) takes the flag from the merge instead, and its case of two first requests in one tick for every core lands the higher ID with no first request after it, so neither reaches this line.
 
 The last eight cases of `test=oldest` (see "Runs") cover the flag in each stamp bank, with both values. Copies of the RTL, each built with the testbench as sign-off builds it and run with `+test=oldest`:
 

@@ -35,7 +35,7 @@ Earlier builds of release 1.1 are in the records "Release 1.1 build" (the RTL be
 
 The RTL was frozen at commit a4afbcb and has changed twice since, for the failing bench run `test=stamp_wrap` (commit 8403545) and for the two faults above (commit 752b8c4). The outline is as frozen: die 177.822 x 133.380 um, core 173.502 x 129.060 um.
 
-The testbench has changed since release 1.1, at commit b5d543c; the RTL has not. `test=oldest` now ends with two cases in each stamp bank, on a recompute that lands a core's head with no first request to merge, once with a stamp of the running tick and once a tick older ("Verification plan", section "A fault that the draw left out: the current flag of a recomputed head"). Every run had passed on a copy of the RTL without the line that marks such a head current; that copy now fails `test=oldest` with 13 errors. On this testbench, `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants` passed: 804 of 810 lines, 347 of 353 branches, mutants 30 of 30 and 20 of 20 in control logic.
+The testbench has changed since release 1.1, at commit b5d543c; the RTL has not. `test=oldest` now ends with two cases in each stamp bank, on a recompute that lands a core's head with no first request to merge, once with a stamp of the running tick and once a tick older ("Verification plan", section "A fault that the draw left out: the current flag of a recomputed head"). A copy of the RTL without the line that marks such a head current fails `test=oldest` with 13 errors. On this testbench, `signoff run signoff/fpa.toml --only lock,design,bench,coverage,mutants` passed: 804 of 810 lines, 347 of 353 branches, mutants 30 of 30 and 20 of 20 in control logic.
 
 Closed on release 1.1's build:
 
